@@ -1,0 +1,381 @@
+Irtysh-NLSS interface
+=====================
+
+This document gives what is seen at the ports and registers of ``nlss_top``
+and of the partition ``nlss_diffusion``. The function behind them is in the
+specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, ``clk`` divided by two, synchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register-port reset, active low
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``reg_clk``
+     - write address
+   * - ``s_axil_awprot``
+     - in
+     - 3
+     - ``reg_clk``
+     - ignored
+   * - ``s_axil_awvalid`` / ``s_axil_awready``
+     - in / out
+     - 1
+     - ``reg_clk``
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``reg_clk``
+     - byte strobes
+   * - ``s_axil_wvalid`` / ``s_axil_wready``
+     - in / out
+     - 1
+     - ``reg_clk``
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``reg_clk``
+     - write response
+   * - ``s_axil_bvalid`` / ``s_axil_bready``
+     - out / in
+     - 1
+     - ``reg_clk``
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``reg_clk``
+     - read address
+   * - ``s_axil_arprot``
+     - in
+     - 3
+     - ``reg_clk``
+     - ignored
+   * - ``s_axil_arvalid`` / ``s_axil_arready``
+     - in / out
+     - 1
+     - ``reg_clk``
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``reg_clk``
+     - read response
+   * - ``s_axil_rvalid`` / ``s_axil_rready``
+     - out / in
+     - 1
+     - ``reg_clk``
+     - read data handshake
+   * - ``irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt, active high, level
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk``
+     - input pixel word
+   * - ``s_axis_tvalid`` / ``s_axis_tready``
+     - in / out
+     - 1
+     - ``clk``
+     - input handshake
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a row
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - first pixel of a pass
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - output pixel word
+   * - ``m_axis_tvalid`` / ``m_axis_tready``
+     - out / in
+     - 1
+     - ``clk``
+     - output handshake
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last pixel of a row
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk``
+     - first pixel of a pass
+   * - ``cand_data``
+     - out
+     - 34
+     - ``clk``
+     - candidate or marker word
+   * - ``cand_valid`` / ``cand_ready``
+     - out / in
+     - 1
+     - ``clk``
+     - candidate handshake
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clock
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clock
+     - scan chain outputs
+
+Every stream follows AXI4-Stream: a beat transfers in a cycle with valid and
+ready both high, and valid, once raised, stays high with its data stable
+until the beat transfers. The candidate link follows the same rule.
+
+Registers
+---------
+
+The register port is an AXI4-Lite slave with 32-bit data and a 12-bit byte
+address. Only aligned 32-bit accesses are defined; ``wstrb`` other than
+``4'b1111`` writes the enabled bytes. A read of an unmapped address returns
+0 with SLVERR, and a write to one is ignored with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E4C5353
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] done interrupt enable, [1] error interrupt enable
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - [0] pass running, [1] queue full, [12:8] queued descriptors (0 to
+       16), [16] core in reset
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] a pass completed, [1] a descriptor was rejected or dropped
+   * - 0x010
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - [15:0] passes completed since the core reset
+   * - 0x014
+     - ``ERROR_INFO``
+     - RO
+     - 0
+     - [0] size or camera rejected, [1] frame start without
+       ``u_diffusion0`` recomputing, [2] push into a full queue, [31:16]
+       errors since the core reset. Bits 2:0 clear when ``IRQ_STATUS[1]`` is
+       cleared.
+   * - 0x020 to 0x02C
+     - ``DESC0`` to ``DESC3``
+     - RW
+     - 0
+     - descriptor words; a write to ``DESC3`` pushes the descriptor
+   * - 0x030
+     - ``DET_THRESHOLD``
+     - RW
+     - 0
+     - [30:0] detector threshold on q
+   * - 0x034
+     - ``DET_SHIFT``
+     - RW
+     - 0
+     - [4:0] right shift of q for the response
+   * - 0x040 + 4n
+     - ``K_CAM0`` to ``K_CAM5``
+     - RW
+     - 0x2828
+     - [5:0] pending k bin (a write sets it), [13:8] active k bin (read
+       only)
+
+``irq`` is high while ``IRQ_STATUS & CONTROL[1:0]`` is not zero.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and write valid in the same cycle
+     - the write is served first, so a read of the same address returns the
+       new value
+   * - write to ``DESC3`` with 16 descriptors queued
+     - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and the
+       error event are set
+   * - write to ``DESC3`` while the core is in reset
+     - not accepted, since ``awready`` and ``wready`` are low; one accepted
+       before the reset gets SLVERR and is dropped
+   * - write to ``DESC0`` to ``DESC3`` during a pass
+     - takes effect at once in the staging registers and reaches a pass only
+       through a push
+   * - write to ``DET_THRESHOLD`` or ``DET_SHIFT`` during a pass
+     - the values are sampled when a pass is loaded, so the write applies to
+       the next pass
+   * - write to ``K_CAM<n>`` during a frame-start pass of camera n
+     - the histogram's result replaces it at the pass end, unless the
+       histogram is empty
+   * - write to ``IRQ_STATUS`` in the cycle an event arrives
+     - the event is kept
+   * - back pressure on ``m_axis`` and ``cand`` at once
+     - independent; a full candidate FIFO stalls the detector and the
+       router, a stalled ``m_axis`` stalls the router, and no data is lost
+       in either case
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - from the partition's root clock gate in the top
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset synchronizer
+   * - ``in_data``
+     - in
+     - 32
+     - pixel word
+   * - ``in_valid`` / ``in_ready``
+     - in / out
+     - 1
+     - input handshake
+   * - ``in_last``, ``in_user``
+     - in
+     - 1
+     - last pixel of a row, first pixel of a pass
+   * - ``out_data``
+     - out
+     - 32
+     - pixel word after the step
+   * - ``out_valid`` / ``out_ready``
+     - out / in
+     - 1
+     - output handshake
+   * - ``out_last``, ``out_user``
+     - out
+     - 1
+     - last pixel of a row, first pixel of a pass
+   * - ``cfg_step``
+     - in
+     - 16
+     - step size, 4 integer and 12 fraction bits
+   * - ``cfg_inv_k2``
+     - in
+     - 16
+     - 65536 over k squared, saturated
+   * - ``cfg_recompute``
+     - in
+     - 1
+     - recompute g
+   * - ``cfg_width``
+     - in
+     - 10
+     - image width, 32 to 512
+   * - ``cfg_height``
+     - in
+     - 9
+     - image height, 8 to 384
+   * - ``grad_data``
+     - out
+     - 16
+     - squared gradient
+   * - ``grad_valid``
+     - out
+     - 1
+     - squared gradient valid, once per image pixel
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 4
+     - four scan chains
+
+The configuration inputs are stable from the first input beat of a pass to
+its last output beat. The partition starts a pass at the beat with
+``in_user`` set and takes exactly ``cfg_width`` times ``cfg_height`` beats.
+``grad_valid`` is not back-pressured: the histogram takes one sample a
+cycle.

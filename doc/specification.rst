@@ -1,0 +1,389 @@
+Irtysh-NLSS specification
+=========================
+
+Irtysh-NLSS builds the nonlinear scale space of a camera frame by fast
+explicit diffusion (FED) and detects Hessian extrema in it. It serves the six
+cameras of a drone and robot vision SoC. The engine is implemented in ASAP7 at
+1.125 GHz (888.9 ps) at the SS corner (0.63 V, 100 C).
+
+The design has two levels. The partition ``nlss_diffusion`` performs one FED
+inner step on a stream of pixels at one pixel per cycle. It is hardened once
+and placed four times as ``u_diffusion0`` to ``u_diffusion3``, west to east.
+The top ``nlss_top`` holds the four partitions, the stream router, the pass
+sequencer, the contrast-factor histogram, the Hessian detector, the candidate
+FIFO and the AXI4-Lite register port.
+
+The ports and registers are specified in the interface specification. The
+clocks, resets and port budgets seen by the SoC are given in the integration
+notes. This document states the function, the numeric formats and the
+implementation plan.
+
+Passes and pixels
+-----------------
+
+The engine processes one pass at a time. The camera DMA streams an image into
+``s_axis``, the image flows through the enabled partitions in a cascade, and
+the result leaves on ``m_axis`` to DRAM. Each enabled partition performs one
+FED inner step, so a pass performs up to four inner steps. A bypassed
+partition is skipped by the router. Its root clock gate stays closed and its
+SRAMs stay disabled.
+
+Every beat carries one pixel word ``{g[11:0], L[19:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - format
+   * - ``L``
+     - 19:0
+     - level, signed two's complement, 14 integer bits (sign included) and 6
+       fraction bits, range -8192 to 8191.984 grey levels
+   * - ``g``
+     - 31:20
+     - conductance, unsigned fraction of 4096 (4095 stands for 1.0)
+
+A raw camera frame enters with its 12-bit intensity in ``L[17:6]``, with
+``L[19:18]`` and ``L[5:0]`` zero, and with ``g`` zero. ``tlast`` marks the
+last pixel of a row and ``tuser`` the first pixel of a pass. Rows are sent
+top to bottom and pixels left to right.
+
+The level is signed because single FED steps exceed the explicit stability
+limit by design, so intermediate levels of a cycle leave the input range. For
+a cycle of four steps (step sizes 0.167, 1.069, 0.129, 0.303 for a stability
+limit of 0.25), an impulse of 4095 on black reaches -1553 after the second
+step. The range of -8192 to 8191 holds every intermediate level of cycles of
+up to four inner steps with step sizes of at most 1.25 on 12-bit images. The
+model checks this on the impulse and on a checkerboard of 0 and 4095.
+Results outside the range saturate.
+
+Pass descriptors
+----------------
+
+A pass is described by four 32-bit words written to ``DESC0`` to ``DESC3``.
+The write to ``DESC3`` pushes the descriptor into a queue of 16 entries in the
+core clock domain. The sequencer takes descriptors in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - ``DESC0``
+     - 9:0
+     - image width in pixels
+   * - ``DESC0``
+     - 24:16
+     - image height in rows
+   * - ``DESC1``
+     - 3:0
+     - bypass mask, bit p skips ``u_diffusion<p>``
+   * - ``DESC1``
+     - 7:4
+     - recompute mask, bit 4+p makes ``u_diffusion<p>`` recompute g
+   * - ``DESC1``
+     - 8
+     - frame start
+   * - ``DESC1``
+     - 9
+     - detector enable
+   * - ``DESC1``
+     - 13:10
+     - level number, copied into candidates
+   * - ``DESC1``
+     - 14
+     - decimate the output by two in both directions
+   * - ``DESC1``
+     - 18:16
+     - camera number, 0 to 5
+   * - ``DESC2``
+     - 15:0, 31:16
+     - step size of ``u_diffusion0`` and ``u_diffusion1``
+   * - ``DESC3``
+     - 15:0, 31:16
+     - step size of ``u_diffusion2`` and ``u_diffusion3``
+
+Step sizes are unsigned with 4 integer and 12 fraction bits. Undefined bits
+are ignored.
+
+The sequencer rejects a descriptor, runs no pass for it and raises the error
+event when any of these holds:
+
+- the width is outside 32 to 512, or the height outside 8 to 384
+- the camera number is above 5
+- frame start is set, and ``u_diffusion0`` is bypassed or its recompute bit
+  is clear
+
+A frame of about eight pass equivalents (for example six passes at 512x384
+and eight at 256x192) is a list of descriptors whose first entry has the
+frame-start bit set.
+
+A pass starts when the sequencer has loaded its descriptor into the units.
+It ends when the last output beat has left on ``m_axis``, and, with the
+detector enabled, when the pass's marker word has entered the candidate FIFO,
+and, on a frame-start pass, when the histogram has resolved k. The sequencer
+then raises the done event and loads the next descriptor.
+
+Input beats that arrive while no pass runs, and beats of a pass that precede
+the first beat with ``tuser`` set, are held off with ``s_axis_tready`` low.
+After a core reset the router drops ``s_axis`` beats (with ``s_axis_tready``
+high) until one arrives with ``tuser`` set. A pass takes exactly width times
+height input beats. ``tlast`` and ``tuser`` on input beats are not checked
+against the descriptor beyond the first ``tuser``.
+
+Diffusion step
+--------------
+
+Each partition computes one explicit step of the FED scheme on the image
+``L`` of width W and height H, with conductance ``g``. Let ``Lx(r, c) =
+L(clamp(r, 0, H-1), clamp(c, 0, W-1))`` be the image extended by
+replication. All arithmetic is on integers. ``>>>`` is an arithmetic shift
+(rounding towards minus infinity) and ``>>`` a logical one.
+
+Smoothing. With ``b = (1, 4, 6, 4, 1)``, for every row r and column c, also
+outside the image::
+
+    S(r, c) = (sum over i, j in -2..2 of b[i] * b[j] * Lx(r+i, c+j)) >>> 8
+
+Gradient. For every pixel of the image::
+
+    Dx = 3*(S(r-1,c+1) - S(r-1,c-1)) + 10*(S(r,c+1) - S(r,c-1)) + 3*(S(r+1,c+1) - S(r+1,c-1))
+    Dy = 3*(S(r+1,c-1) - S(r-1,c-1)) + 10*(S(r+1,c) - S(r-1,c)) + 3*(S(r+1,c+1) - S(r-1,c+1))
+    gx = clamp(Dx >>> 9, -4095, 4095)
+    gy = clamp(Dy >>> 9, -4095, 4095)
+    grad_sq = min(65535, (gx*gx + gy*gy) >> 4)
+
+``S`` is used at rows -1 and H and at columns -1 and W as the formula gives
+it from ``Lx``, not clamped again. ``gx`` counts quarter grey levels a pixel,
+and ``grad_sq`` is the squared gradient in grey levels squared.
+
+Conductance. With recompute set, for every pixel::
+
+    x   = (grad_sq * cfg_inv_k2) >> 14
+    g   = G[min(63, x)]
+    G[i] = floor(16380 / (4 + i) + 1/2)
+
+``G`` is ``1 / (1 + x / 4)`` in units of 1/4096, a fixed table in logic
+(``G[0]`` is 4095, ``G[63]`` is 244). With recompute clear, ``g`` is the
+conductance that arrived with the pixel.
+
+Update. For every pixel, over its four neighbours n = (r-1, c), (r+1, c),
+(r, c-1) and (r, c+1), with ``gx(n)`` and ``Lx(n)`` the conductance and the
+level at the clamped position::
+
+    flux = sum over n of ((g(r,c) + gx(n)) >> 1) * (Lx(n) - L(r,c))
+    inc  = ((flux >>> 8) * cfg_step + 32768) >>> 16
+    L'   = clamp(L(r,c) + inc, -524288, 524287)
+
+The output word is ``{g(r,c), L'(r,c)}``. The partition's output image has
+the input's size.
+
+Squared gradient. With recompute set, the partition outputs ``grad_sq`` of
+every image pixel once on ``grad_data`` with ``grad_valid``, in raster
+order. With recompute clear, ``grad_valid`` stays low.
+
+Histogram and contrast factor
+-----------------------------
+
+The contrast factor k is kept for each camera as a pending and an active
+value, each a bin number b of 0 to 63. During a frame-start pass the
+histogram counts every ``grad_sq`` sample of ``u_diffusion0`` into a bin::
+
+    b = v                          for v < 4
+    b = 4*(p - 1) + m              otherwise
+
+where p is the position of the leading one of v (2 to 15) and m the two bits
+below it. Bins 60 to 63 stay empty. When the pass's last sample has been
+counted, the bins are read in order from 0. With N samples in all and C(b)
+the samples in bins 0 to b, the pending k of the pass's camera becomes the
+first b with ``10 * C(b) >= 7 * N``. An empty histogram (N = 0) leaves the
+pending k unchanged. The bins are cleared as they are read.
+
+The bin's lower bound stands for k squared, ``k2(b) = max(1, b)`` for b < 4
+and ``(4 + m) << (p - 2)`` otherwise, with p = b/4 + 1 and m = b mod 4. The
+partitions get::
+
+    cfg_inv_k2 = min(65535, floor(65536 / k2(b)))
+
+which for b >= 4 equals ``min(65535, R[m] >> (p - 2))`` with R = (65536,
+52428, 43690, 37449).
+
+When a camera's frame-start pass is loaded, before its first beat, its
+active k takes the pending value, and that pass and every later pass of the camera up to its
+next frame-start pass use the active k. So k changes only between frames,
+and a frame uses the k measured on the camera's previous frame. After reset
+both values of every camera are bin 40 (k squared 2048). Software can set a
+camera's pending k through ``K_CAM<n>``. When such a write and the end of
+that camera's frame-start pass fall in one cycle, the histogram's value is
+kept.
+
+Detector and candidates
+-----------------------
+
+With the detector enabled, the detector reads the output image of the pass
+before decimation. With ``Li(r, c) = Lx'(r, c) >>> 6``, the integer part of
+the extended output level::
+
+    dxx = Li(r,c-1) - 2*Li(r,c) + Li(r,c+1)
+    dyy = Li(r-1,c) - 2*Li(r,c) + Li(r+1,c)
+    dxy = Li(r-1,c-1) + Li(r+1,c+1) - Li(r-1,c+1) - Li(r+1,c-1)
+    det = 16*dxx*dyy - dxy*dxy
+    q   = clamp(det >>> 4, 0, 2147483647)
+
+A pixel with 1 <= r <= H-2 and 1 <= c <= W-2 is a candidate when its q is
+above ``DET_THRESHOLD`` and above the q of each of its eight neighbours.
+Candidates are queued in raster order. The response is ``max(1, min(4095,
+q >> DET_SHIFT))``.
+
+After the last candidate of a detector pass, the detector queues one marker
+word. Its response is 0, which no candidate has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - candidate
+     - marker
+   * - 33:25
+     - x (column)
+     - camera number (33:31) and frame count mod 64 (30:25)
+   * - 24:16
+     - y (row)
+     - candidates of the pass, saturated at 511
+   * - 15:12
+     - level number of the descriptor
+     - level number of the descriptor
+   * - 11:0
+     - response, 1 to 4095
+     - 0
+
+The frame count is the number of frame-start passes started since the core
+reset, the current one included. The candidate FIFO holds 256 words and
+never drops one. When it is full, the detector stalls, and the router then
+advances a pixel only when both ``m_axis`` and the detector can take it.
+
+Router
+------
+
+The router passes the input stream through the enabled partitions in order
+``u_diffusion0`` to ``u_diffusion3``, with one register stage between each
+pair, and to ``m_axis``. Every stage is a valid/ready handshake. With the
+decimate bit set, the output keeps the pixels of even rows and even columns,
+which gives ``ceil(W/2)`` by ``ceil(H/2)`` pixels, with ``tlast`` on the last
+kept pixel of each kept row and ``tuser`` on the first. With all four
+partitions bypassed the input is copied to the output.
+
+The partition, not the router, keeps the line-buffer slot order at an odd
+width (see the partition plan below).
+
+Throughput and latency
+----------------------
+
+Every unit takes one pixel per cycle. A partition's output row trails its
+input row by four rows plus at most 32 cycles. A 512x384 pass takes at most
+212,000 cycles from the first input beat to the last output beat, with both
+streams always ready. The fill and flush of four partitions take 4 x (4 x 512
++ 32) = 8,320 cycles, which leaves about 7,000 cycles for the router, the
+detector and the pass turnaround. The testbench prints this count as
+``FIGURE pass_cycles N``.
+
+Partition plan
+--------------
+
+Six line buffers (``fakeram_256x64`` behind ``nlss_sram_256x64``) each hold
+one row of 512 pixel words, two per 64-bit word at address ``c / 2``. Each
+SRAM is read on one cycle and written on the next, so one pixel per cycle
+needs no second port. Read data is registered straight at the SRAM pins.
+
+The window holds seven rows (the input and six buffered rows) by up to seven
+columns of levels, and the 3x3 window of (L, g) for the update. Rows after
+the last input row are generated for the flush, and borders are replicated.
+Smoothing produces ``S`` for the rows y-2, y-3 and y-4 of input row y, the
+gradient and conductance belong to row y-3, and the update to row y-4. The
+new g of row y-3 is written into the line buffer with that row, so rows y-4
+and y-5 already hold theirs.
+
+At an odd width the read and write slots would swap at every row start, so
+the partition's control inserts one idle slot after the last column of every
+odd-width row, flush rows included, behind its input skid buffer. Back
+pressure cannot remove it.
+
+The four conductance products with the step scaling and the SRAM read each
+need most of a cycle, so the update is pipelined over at least three stages
+and the SRAM output is registered before any logic.
+
+``CYCLES_PER_PIXEL`` is 1. It is a module default, since a hardened block is
+instantiated without parameter overrides.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode ``func``
+     - shift mode ``shift``
+   * - ``clk``
+     - 888.9 ps
+     - 10 ns
+   * - ``reg_clk``
+     - 1,777.8 ps, rising with every second ``clk`` edge at the ports
+     - 10 ns
+
+``reg_clk`` is divided from the core clock outside the block, so the two are
+synchronous. Crossings between them are timed as ordinary paths of one
+``clk`` period. Only levels and toggles cross, and every event is carried as
+a toggle or a count in the domain that produces it. A core reset clears both
+ends of every toggle and count between the domains, and a register-port
+reset alone clears neither.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Each is
+asserted asynchronously and released through a synchronizer
+(``nlss_reset_sync``, two stages). Flops reset synchronously. Every root and
+fine clock gate is held open while the synchronized core reset is asserted
+and for 8 cycles after its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - clears the descriptor queue and aborts the running pass, clears the
+       histogram, k and every crossing end, and holds the register port's
+       ready outputs low until the core leaves reset. Afterwards the router
+       drops ``s_axis`` beats until one arrives with ``tuser`` set.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - clears the AXI4-Lite interface and the register-port registers. The
+       running pass and the queued descriptors go on.
+
+A port never accepts a transfer while the logic behind it is in reset. Each
+ready output (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``) is cut after its boundary flop by the asynchronously
+asserted reset. A transaction that the register port accepted before a core
+reset alone gets its response, with SLVERR where the access was lost
+(a descriptor push). A transaction accepted before a register-port reset gets
+no response.
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` takes
+the reset synchronizers out of the path, so the reset pins drive the
+synchronized resets directly. Every flop except the synchronizer stages is a
+scan flop. Clock gates take ``scan_en`` on their test input.
+
+Clock gating
+------------
+
+At least 95% of flops sit behind clock gates, counted as flops whose clock
+pin is reached through an ICG, on each level's netlist and flat. Each
+partition's clock is gated at the root in the top, and so are the
+histogram's and the detector's. Every register group with a load enable has
+its own gate: descriptor entries on their write strobe, k on its update,
+router hops and boundary registers on their handshake, the partition's
+window and read registers on the pixel advance, and configuration registers
+on pass load.
