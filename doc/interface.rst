@@ -190,9 +190,12 @@ Registers
 ---------
 
 The register port is an AXI4-Lite slave with 32-bit data and a 12-bit byte
-address. Only aligned 32-bit accesses are defined; ``wstrb`` other than
-``4'b1111`` writes the enabled bytes. A read of an unmapped address returns
-0 with SLVERR, and a write to one is ignored with SLVERR.
+address. The two low address bits are ignored. ``wstrb`` selects the bytes
+written. A write to ``DESC3`` pushes the descriptor whatever its strobes, and
+a write to ``K_CAM<n>`` sets the pending bin only when ``wstrb[0]`` is 1. A
+write to a read-only register is ignored with OKAY. A read of an unmapped
+address returns 0 with SLVERR, and a write to one is ignored with SLVERR.
+The counts wrap.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,7 @@ address. Only aligned 32-bit accesses are defined; ``wstrb`` other than
      - RO
      -
      - [0] pass running, [1] queue full, [12:8] queued descriptors (0 to
-       16), [16] core in reset
+       16, counting pushes not yet seen by the core), [16] core in reset
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -227,15 +230,15 @@ address. Only aligned 32-bit accesses are defined; ``wstrb`` other than
      - ``PASS_COUNT``
      - RO
      - 0
-     - [15:0] passes completed since the core reset
+     - [15:0] passes completed since the core reset, modulo 65536
    * - 0x014
      - ``ERROR_INFO``
      - RO
      - 0
      - [0] size or camera rejected, [1] frame start without
        ``u_diffusion0`` recomputing, [2] push into a full queue, [31:16]
-       errors since the core reset. Bits 2:0 clear when ``IRQ_STATUS[1]`` is
-       cleared.
+       rejected descriptors since the core reset, modulo 65536. Bits 2:0 are
+       sticky and clear when ``IRQ_STATUS[1]`` is cleared.
    * - 0x020 to 0x02C
      - ``DESC0`` to ``DESC3``
      - RW
@@ -268,15 +271,19 @@ Outcomes where requests meet
 
    * - case
      - outcome
-   * - read and write valid in the same cycle
+   * - read address, write address and write data valid in the same cycle
      - the write is served first, so a read of the same address returns the
        new value
-   * - write to ``DESC3`` with 16 descriptors queued
-     - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and the
-       error event are set
-   * - write to ``DESC3`` while the core is in reset
-     - not accepted, since ``awready`` and ``wready`` are low; one accepted
-       before the reset gets SLVERR and is dropped
+   * - write to ``DESC3`` with 16 descriptors queued, counting pushes not
+       yet seen by the core
+     - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and
+       ``IRQ_STATUS[1]`` are set
+   * - write while the core is in reset
+     - not accepted, since ``awready`` and ``wready`` are low; a ``DESC3``
+       or ``K_CAM<n>`` write accepted before the reset gets SLVERR and has no
+       effect
+   * - read while the core is in reset
+     - served; core values read as their reset values
    * - write to ``DESC0`` to ``DESC3`` during a pass
      - takes effect at once in the staging registers and reaches a pass only
        through a push
@@ -287,7 +294,8 @@ Outcomes where requests meet
      - the histogram's result replaces it at the pass end, unless the
        histogram is empty
    * - write to ``IRQ_STATUS`` in the cycle an event arrives
-     - the event is kept
+     - the event is kept; after an error event ``ERROR_INFO[2:0]`` holds
+       the new event's bit only
    * - back pressure on ``m_axis`` and ``cand`` at once
      - independent; a full candidate FIFO stalls the detector and the
        router, a stalled ``m_axis`` stalls the router, and no data is lost

@@ -50,13 +50,17 @@ last pixel of a row and ``tuser`` the first pixel of a pass. Rows are sent
 top to bottom and pixels left to right.
 
 The level is signed because single FED steps exceed the explicit stability
-limit by design, so intermediate levels of a cycle leave the input range. For
-a cycle of four steps (step sizes 0.167, 1.069, 0.129, 0.303 for a stability
-limit of 0.25), an impulse of 4095 on black reaches -1553 after the second
-step. The range of -8192 to 8191 holds every intermediate level of cycles of
-up to four inner steps with step sizes of at most 1.25 on 12-bit images. The
-model checks this on the impulse and on a checkerboard of 0 and 4095.
-Results outside the range saturate.
+limit by design, so intermediate levels of a cycle leave the input range. The
+worst case is a checkerboard of 0 and 4095, which the smoothing cancels, so g
+stays 4095 and each step of size t multiplies the deviation from the mean by
+``|1 - 8t|``. A 12-bit image therefore stays inside -8192 to 8191 when, in
+cascade order, the product of ``|1 - 8t|`` over the first step, the first
+two steps, and so on up to the whole cycle, is at most 3.0. The sequencer
+does not check this rule, so software orders the steps of every FED cycle to
+keep it. The four-step cycle for a stability limit of 0.25 in the order 0.167,
+1.069, 0.129, 0.303 peaks at a product of 2.54 and stays inside the range.
+The same steps in descending order reach a product of 7.55 after the first
+step and saturate. Results outside the range saturate.
 
 Pass descriptors
 ----------------
@@ -126,12 +130,12 @@ detector enabled, when the pass's marker word has entered the candidate FIFO,
 and, on a frame-start pass, when the histogram has resolved k. The sequencer
 then raises the done event and loads the next descriptor.
 
-Input beats that arrive while no pass runs, and beats of a pass that precede
-the first beat with ``tuser`` set, are held off with ``s_axis_tready`` low.
-After a core reset the router drops ``s_axis`` beats (with ``s_axis_tready``
-high) until one arrives with ``tuser`` set. A pass takes exactly width times
-height input beats. ``tlast`` and ``tuser`` on input beats are not checked
-against the descriptor beyond the first ``tuser``.
+Between passes, and after a core reset, the router accepts and drops input
+beats until one arrives with ``tuser`` set. That beat waits in the input
+register, with ``s_axis_tready`` low, until a pass is loaded, and then
+starts the pass. A pass takes exactly width times height input beats.
+``tlast`` and ``tuser`` on input beats are not checked against the
+descriptor beyond the first ``tuser``.
 
 Diffusion step
 --------------
@@ -196,10 +200,12 @@ histogram counts every ``grad_sq`` sample of ``u_diffusion0`` into a bin::
 
 where p is the position of the leading one of v (2 to 15) and m the two bits
 below it. Bins 60 to 63 stay empty. When the pass's last sample has been
-counted, the bins are read in order from 0. With N samples in all and C(b)
-the samples in bins 0 to b, the pending k of the pass's camera becomes the
-first b with ``10 * C(b) >= 7 * N``. An empty histogram (N = 0) leaves the
-pending k unchanged. The bins are cleared as they are read.
+counted, the bins are read in order from 0. With N samples in all (N is
+width times height) and C(b) the samples in bins 0 to b, the pending k of
+the pass's camera becomes the first b with ``10 * C(b) >= 7 * N``. The bins
+are cleared as they are read, and in the 64 cycles after a core reset.
+Samples of one bin may arrive in consecutive cycles, so the read-modify-write
+of the register file forwards the counts still in flight.
 
 The bin's lower bound stands for k squared, ``k2(b) = max(1, b)`` for b < 4
 and ``(4 + m) << (p - 2)`` otherwise, with p = b/4 + 1 and m = b mod 4. The
@@ -207,8 +213,9 @@ partitions get::
 
     cfg_inv_k2 = min(65535, floor(65536 / k2(b)))
 
-which for b >= 4 equals ``min(65535, R[m] >> (p - 2))`` with R = (65536,
-52428, 43690, 37449).
+which for b >= 4 equals ``R[m] >> p`` with R = (65536, 52428, 43690,
+37449), the floor of 262144 / (4 + m). Bin 4 gives 16384 and bin 40 gives
+32.
 
 When a camera's frame-start pass is loaded, before its first beat, its
 active k takes the pending value, and that pass and every later pass of the camera up to its
@@ -217,7 +224,8 @@ and a frame uses the k measured on the camera's previous frame. After reset
 both values of every camera are bin 40 (k squared 2048). Software can set a
 camera's pending k through ``K_CAM<n>``. When such a write and the end of
 that camera's frame-start pass fall in one cycle, the histogram's value is
-kept.
+kept. When it falls in the cycle that loads the camera's frame-start pass,
+the active k takes the pending value from before the write.
 
 Detector and candidates
 -----------------------
@@ -259,17 +267,27 @@ word. Its response is 0, which no candidate has.
      - response, 1 to 4095
      - 0
 
-The frame count is the number of frame-start passes started since the core
-reset, the current one included. The candidate FIFO holds 256 words and
-never drops one. When it is full, the detector stalls, and the router then
-advances a pixel only when both ``m_axis`` and the detector can take it.
+The frame count is the number of frame-start passes of all cameras loaded
+since the core reset, the current one included, modulo 64. The candidate
+FIFO holds 256 words on one single-port SRAM, on which writes and reads
+alternate, and never drops one. When it is full, the detector stalls.
+
+The detector keeps its last rows in four line buffers, each one row of 512
+slots of 32 bits, two per word, read on one cycle and written on the next.
+Like the partition, it needs an idle slot after every row of an odd width,
+and takes it by holding its ready low for one cycle after the row's last
+pixel.
 
 Router
 ------
 
 The router passes the input stream through the enabled partitions in order
 ``u_diffusion0`` to ``u_diffusion3``, with one register stage between each
-pair, and to ``m_axis``. Every stage is a valid/ready handshake. With the
+pair, and to ``m_axis``. With the detector enabled, the router hands each
+output pixel to the output register and to the detector in the same cycle,
+and only when both can take it. The output register then holds the pixel
+until ``m_axis`` takes it, so a stall of either never breaks the stream
+rules. Every stage is a valid/ready handshake. With the
 decimate bit set, the output keeps the pixels of even rows and even columns,
 which gives ``ceil(W/2)`` by ``ceil(H/2)`` pixels, with ``tlast`` on the last
 kept pixel of each kept row and ``tuser`` on the first. With all four
@@ -335,10 +353,11 @@ Clocks, resets and modes
 
 ``reg_clk`` is divided from the core clock outside the block, so the two are
 synchronous. Crossings between them are timed as ordinary paths of one
-``clk`` period. Only levels and toggles cross, and every event is carried as
-a toggle or a count in the domain that produces it. A core reset clears both
-ends of every toggle and count between the domains, and a register-port
-reset alone clears neither.
+``clk`` period. Only levels, toggles and counts cross. Events of the core
+(pass done, error) are counts, since two can fall in one ``reg_clk`` cycle,
+and the register port raises its interrupt bits when a count differs from
+its last-seen copy. A core reset clears both ends of every toggle and count
+between the domains, and a register-port reset alone clears neither.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Each is
 asserted asynchronously and released through a synchronizer
@@ -355,23 +374,33 @@ and for 8 cycles after its release.
    * - ``rst_n``
      - 32 ``clk`` cycles
      - clears the descriptor queue and aborts the running pass, clears the
-       histogram, k and every crossing end, and holds the register port's
-       ready outputs low until the core leaves reset. Afterwards the router
-       drops ``s_axis`` beats until one arrives with ``tuser`` set.
+       histogram, k, the pass and error counts and every crossing end, and
+       holds the register port's write readies low until the core leaves
+       reset. Reads are served. Afterwards the router drops ``s_axis``
+       beats until one arrives with ``tuser`` set.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - clears the AXI4-Lite interface and the register-port registers. The
-       running pass and the queued descriptors go on.
+     - clears the AXI4-Lite interface and the registers of the register
+       port (``CONTROL``, ``IRQ_STATUS``, ``ERROR_INFO[2:0]``, ``DESC*``,
+       ``DET_*``). Every clock gate of the register port is held open while
+       it is asserted. The running pass, the queued descriptors and the
+       values kept in the core (k, counts) go on.
 
 A port never accepts a transfer while the logic behind it is in reset. Each
-ready output (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``) is cut after its boundary flop by the asynchronously
-asserted reset. A transaction that the register port accepted before a core
-reset alone gets its response, with SLVERR where the access was lost
-(a descriptor push). A transaction accepted before a register-port reset gets
+ready output is cut after its boundary flop by the asynchronously asserted
+reset of its own domain: ``s_axis_tready`` by ``rst_n``, and
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` by
+``reg_rst_n``. The register port lowers its write readies in its own domain,
+from the synchronized core reset, while the core is in reset. A write that
+the register port accepted before a core reset alone gets its response, with
+SLVERR where its effect in the core was lost (a descriptor push or a
+``K_CAM`` write). A transaction accepted before a register-port reset gets
 no response.
 
-In the shift mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` takes
+In the shift mode ``scan_en`` and ``test_mode`` are 1. Each partition has
+four chains. The top's chain i runs from ``scan_in[i]`` through a share of
+the top's flops and then through chains ``2(i mod 2)`` and ``2(i mod 2) + 1``
+of ``u_diffusion<i/2>`` to ``scan_out[i]``. ``test_mode`` takes
 the reset synchronizers out of the path, so the reset pins drive the
 synchronized resets directly. Every flop except the synchronizer stages is a
 scan flop. Clock gates take ``scan_en`` on their test input.
