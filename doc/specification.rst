@@ -58,9 +58,10 @@ cascade order, the product of ``|1 - 8t|`` over the first step, the first
 two steps, and so on up to the whole cycle, is at most 3.0. The sequencer
 does not check this rule, so software orders the steps of every FED cycle to
 keep it. The four-step cycle for a stability limit of 0.25 in the order 0.167,
-1.069, 0.129, 0.303 peaks at a product of 2.54 and stays inside the range.
-The same steps in descending order reach a product of 7.55 after the first
-step and saturate. Results outside the range saturate.
+1.069, 0.129, 0.303 peaks at a product of 2.54 (a level of 7,236) and stays
+inside the range. The same steps in descending order reach 24,051 and
+saturate. Four equal steps may be at most 0.29, and a single step at most
+0.5. Results outside the range saturate.
 
 Pass descriptors
 ----------------
