@@ -291,8 +291,10 @@ Outcomes where requests meet
      - the values are sampled when a pass is loaded, so the write applies to
        the next pass
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
-     - the histogram's result replaces it at the pass end, unless the
-       histogram is empty
+     - the pending k keeps whichever comes last, the write or the
+       histogram's result; the result is written 66 cycles after the pass's
+       last squared-gradient sample, before the pass ends, and wins when
+       both fall in one cycle
    * - write to ``IRQ_STATUS`` in the cycle an event arrives
      - the event is kept; after an error event ``ERROR_INFO[2:0]`` holds
        the new event's bit only

@@ -223,9 +223,8 @@ active k takes the pending value, and that pass and every later pass of the came
 next frame-start pass use the active k. So k changes only between frames,
 and a frame uses the k measured on the camera's previous frame. After reset
 both values of every camera are bin 40 (k squared 2048). Software can set a
-camera's pending k through ``K_CAM<n>``. When such a write and the end of
-that camera's frame-start pass fall in one cycle, the histogram's value is
-kept. When it falls in the cycle that loads the camera's frame-start pass,
+camera's pending k through ``K_CAM<n>``. When such a write and the
+histogram's result fall in one cycle, the histogram's value is kept. When it falls in the cycle that loads the camera's frame-start pass,
 the active k takes the pending value from before the write.
 
 Detector and candidates
