@@ -416,3 +416,90 @@ its own gate: descriptor entries on their write strobe, k on its update,
 router hops and boundary registers on their handshake, the partition's
 window and read registers on the pixel advance, and configuration registers
 on pass load.
+
+Floorplan
+---------
+
+The partition's outline follows from its synthesized netlist. The core holds
+the standard cells and the six line buffers at a starting utilization of 53%,
+counted over the core, and is twice as tall as it is wide::
+
+    A_core = (A_cells + 6 * 16.72 * 42.0) / 0.53
+    W      = sqrt(A_core / 2)       rounded to the 0.054 um site
+    H      = A_core / W             rounded to the 0.270 um row
+
+A margin of 1.08 um lies between core and die. Taps, scan flops, buffers and
+the clock tree come on top of the 53%. The current netlist gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area or size
+   * - standard cells, synthesized
+     - 2,432 um2 (15,859 cells, 4,018 flops)
+   * - line buffers
+     - 4,213 um2
+   * - core
+     - 79.16 x 158.49 um
+   * - die
+     - 81.32 x 160.65 um
+
+The line buffers stand in two columns of three against the west and east
+edges, flush with the core's edges and its north edge, 4.32 um apart. Their
+signal pins lie on one edge on M4, so the west column is mirrored (MY) and
+both columns face the datapath between them. No row lies within 2.16 um of a
+line buffer. The strip of about 22 um below the columns holds the port
+registers. Signal pins are on M5 on the south edge: the input stream in the
+west 30%, configuration, reset and squared gradient west of the middle,
+``clk`` at the middle, scan east of it, and the output stream in the east
+30%. Signals route on M2 to M6.
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um at a 2.16 um pitch and M6
+straps of 0.288 um at a 4.32 um pitch. The M6 straps are the supply pins.
+Over each line buffer seven M5 straps join its M4 supply pins and end 1.5 um
+short of its signal-pin edge. Taps stand every 25 um in the rows.
+
+Partition port budgets
+----------------------
+
+Every port of ``nlss_diffusion`` is registered inside the partition and faces
+a register of the top across a channel: a router hop, the histogram, the
+sequencer's configuration registers or the reset distribution. Such a path
+has one ``clk`` period less the setup uncertainty, 888.9 - 25 = 863.9 ps, and
+the two levels share it. Both count from the mean clock arrival at their own
+registers, so the skew between the levels (at most 100 ps) is charged to the
+top's share. The top gives its own streams 400 ps outside the block, and a
+hop path is split the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the partition
+     - inside
+     - outside share holds
+   * - ``in_*``, ``out_ready``
+     - 400 ps
+     - 464 ps
+     - hop register clock-to-output (about 90 ps), channel wire and a buffer
+       (about 40 ps), skew (100 ps)
+   * - ``out_*``, ``in_ready``, ``grad_*``
+     - 400 ps
+     - 464 ps
+     - channel wire and a buffer (about 40 ps), setup of the hop or
+       histogram register (about 45 ps), skew (100 ps)
+   * - ``cfg_*``, ``rst_n``
+     - 500 ps
+     - 364 ps
+     - sequencer or reset register (about 90 ps), up to 350 um of buffered
+       wire along the south strip (about 200 ps), skew (100 ps)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps, 4 ns in shift
+     - 464 ps
+     - as the streams
+
+The inside share needs a port register near its pin: clock-to-output and a
+buffer to the pin (about 130 ps), or the wire from the pin and the setup
+(about 60 ps). Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
+8 fF, as at the top's ports. All minimum delays are 0.

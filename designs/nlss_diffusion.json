@@ -1,0 +1,77 @@
+{
+  "top": "nlss_diffusion",
+  "files": [
+    "rtl/nlss_clock_gate.v",
+    "rtl/nlss_sram_256x64.v",
+    "rtl/nlss_skid_buffer.v",
+    "rtl/nlss_diff_control.v",
+    "rtl/nlss_diff_linebuf.v",
+    "rtl/nlss_diff_window.v",
+    "rtl/nlss_diff_smooth.v",
+    "rtl/nlss_diff_gradient.v",
+    "rtl/nlss_diff_conductance.v",
+    "rtl/nlss_diff_update.v",
+    "rtl/nlss_diffusion.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nlss_tb",
+    "files": [
+      "rtl/nlss_reset_sync.v",
+      "rtl/nlss_clock_reset.v",
+      "rtl/nlss_sram_256x34.v",
+      "rtl/nlss_regfile_64x64.v",
+      "rtl/nlss_stream_stage.v",
+      "rtl/nlss_regs.v",
+      "rtl/nlss_sequencer.v",
+      "rtl/nlss_router.v",
+      "rtl/nlss_histogram.v",
+      "rtl/nlss_detector.v",
+      "rtl/nlss_candidate_fifo.v",
+      "rtl/nlss_top.v",
+      "tb/nlss_stream_rules.sv",
+      "tb/nlss_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_diffusion0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nlss_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/nlss_diffusion.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

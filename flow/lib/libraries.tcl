@@ -1,0 +1,3 @@
+foreach library [concat $::env(STDCELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $library
+}

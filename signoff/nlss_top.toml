@@ -1,0 +1,75 @@
+include = "signoff/nlss_top.limits.toml"
+design = "designs/nlss_top.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/nlss_top/1_synth.v"
+def = "build/nlss_top/final.def"
+gds = "build/nlss_top/final.gds"
+
+# drivers, loads, scan ports and the shift mode, beside the locked budgets
+[[timing.port]]
+name = "cand_*"
+modes = ["func", "shift"]
+load_ff = 4                         # the abutting feature block
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]               # scan ports, timed at the core clock
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]               # scan shift, 40% of the shift period
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlss_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlss_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# the hardened partition, placed four times
+[[macro]]
+name = "nlss_diffusion"
+lef = "build/nlss_diffusion/final.lef"
+gds = "build/nlss_diffusion/final.gds"
+lib = { slow = "build/nlss_diffusion/final_slow.lib", typical = "build/nlss_diffusion/final_typical.lib", fast = "build/nlss_diffusion/final_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through nlss_reset_sync in their own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift the test mode hands the reset pins straight to the synchronized resets, and the tester holds them released"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement; the RTL declares the scan ports and ties the outputs low"
