@@ -47,7 +47,7 @@ stage_env = DESIGN=$(1) FLOW_DIR=flow REPORTS=$(BUILD)/$(1)/reports SDC=constrai
   NETLIST=$(BUILD)/$(1)/1_synth.v STAGE_IN=$(BUILD)/$(1)/$(3).odb STAGE_OUT=$(BUILD)/$(1)/$(4) \
   MACRO_LIBS="$(call macro_libs,$(1))" MACRO_LEFS="$(call macro_lefs,$(1))"
 stage = $(call timed,$(stage_env) $(call layout,flow/lib/$(2).tcl,$(BUILD)/$(1)/logs/$(4).log) > /dev/null,$(4),$(1))
-stage_inputs = $(call hash,flow/lib/libraries.tcl flow/lib/timing.tcl flow/lib/save.tcl flow/$(1)/setup.tcl \
+stage_inputs = $(call hash,flow/lib/libraries.tcl flow/lib/timing.tcl flow/lib/checks.tcl flow/lib/save.tcl flow/$(1)/setup.tcl \
   constraints/$(1).func.sdc tools/tools.mk)
 
 define layout_rules

@@ -10,6 +10,9 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+check_macros
+check_supplies
+check_constrained
 
 estimate_parasitics -placement
 report_design_area

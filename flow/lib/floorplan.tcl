@@ -19,5 +19,7 @@ global_connect
 pdngen
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
+check_macros
+check_supplies
 report_design_area
 source $::env(FLOW_DIR)/lib/save.tcl

@@ -1,0 +1,71 @@
+# constraints read so that a name matching nothing stops the stage
+proc read_sdc_strictly {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|no valid objects).*$} $messages]
+  if {$misses > 0} {
+    utl::error FLW 1 "$file: $misses constraints match nothing"
+  }
+}
+
+# every endpoint timed, every register clocked
+proc check_constrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    utl::error FLW 2 "unconstrained endpoints, unclocked registers or loops"
+  }
+}
+
+# every supply pin of every instance on a net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 3 "$open supply pins unconnected"
+  }
+}
+
+# macros fixed, inside the core and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro [$inst getName] is [$inst getPlacementStatus]"
+      incr faults
+    }
+    if {[lindex $corners 0] < [$core xMin] || [lindex $corners 1] < [$core yMin] ||
+        [lindex $corners 2] > [$core xMax] || [lindex $corners 3] > [$core yMax]} {
+      puts "macro [$inst getName] leaves the core"
+      incr faults
+    }
+    foreach {name other} $boxes {
+      if {[lindex $corners 0] < [lindex $other 2] && [lindex $other 0] < [lindex $corners 2] &&
+          [lindex $corners 1] < [lindex $other 3] && [lindex $other 1] < [lindex $corners 3]} {
+        puts "macro [$inst getName] overlaps $name"
+        incr faults
+      }
+    }
+    lappend boxes [$inst getName] $corners
+  }
+  if {$faults > 0} {
+    utl::error FLW 4 "$faults macro placement faults"
+  }
+}
