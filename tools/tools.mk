@@ -60,3 +60,11 @@ equivalence = rm -rf $(4) && mkdir -p $(4)/in \
   && tclsh $(CURDIR)/tools/eqcheck_job.tcl job.yaml $(1) in/ref.v in/net.v in/hints "$(6)" "scan_en 0" \
     "$(STDCELL_LIBS) $(call macro_libs,$(1))" \
   && eqcheck --config job.yaml > run.log 2>&1
+
+# four-state simulation, compiled and run at once, with plusargs among the sources. The run ends with a
+# non-zero status on an error or a failed assertion: $(call four_state_sim,TOP,SOURCES,CELL_MODELS,FOLDER)
+four_state_sim = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cache $(4) --top $(1) $(2) \
+  $(addprefix -v ,$(3))
+
+# a netlist with the kit's cell models, their specify blocks left out, since the run has no delays
+four_state_netlist_sim = $(call four_state_sim,$(1),$(2),$(3),$(4)) -nospecify
