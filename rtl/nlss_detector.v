@@ -130,10 +130,10 @@ module nlss_detector (
     .rdata (q_rdata1)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(level_read0 & level_write0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(level_read1 & level_write1));
-  assert property (@(posedge clk) disable iff (!rst_n) !(q_read & (q_write0 | q_write1)));
-  assert property (@(posedge clk) disable iff (!rst_n) busy_state | ~(level_read0 | level_read1 | level_write | q_read | q_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(level_read0 & level_write0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(level_read1 & level_write1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(q_read & (q_write0 | q_write1)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy_state | ~(level_read0 | level_read1 | level_write | q_read | q_write));
 
   // read data registered at the pins
   reg         level_pending0;
