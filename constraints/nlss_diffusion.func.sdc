@@ -45,7 +45,10 @@ set_output_delay {*}$outside -min 0 [get_ports {grad_data[*] grad_valid}]
 set_input_delay {*}$outside -max 500 [get_ports {cfg_* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n}]
 
-# scan, timed at the core clock so that the chains get hold repair
+# scan_en is 0 in functional operation, and the shift mode times its other value
+set_case_analysis 0 [get_ports scan_en]
+
+# scan, timed at the core clock
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]

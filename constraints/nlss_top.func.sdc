@@ -64,11 +64,15 @@ set_input_delay {*}$register_port -min 0 $register_inputs
 set_output_delay {*}$register_port -max 900 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
 
-# scan, timed at the core clock so that the chains get hold repair
+# scan ports, timed at the core clock
 set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is 0 in functional operation, as the integration notes require, and the shift mode
+# times its other value
+set_case_analysis 0 [get_ports scan_en]
 
 # both resets are asserted asynchronously and released through the synchronizers, so only the
 # assertion crosses: its delay to the synchronizer stages is bounded to one clk period and hold is not checked

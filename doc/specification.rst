@@ -460,6 +460,91 @@ straps of 0.288 um at a 4.32 um pitch. The M6 straps are the supply pins.
 Over each line buffer seven M5 straps join its M4 supply pins and end 1.5 um
 short of its signal-pin edge. Taps stand every 25 um in the rows.
 
+The top's outline follows from the partition's die (W_p by H_p). The four
+partitions stand in one row, flush with the north edge of the core, with a
+channel C between neighbours. The south strip under them is as tall as the
+tallest strip macro and its halo, and the west end beside ``u_diffusion0``
+holds the register port::
+
+    W_core  = W_west + 4 * W_p + 3 * C
+    H_core  = H_strip + H_p
+    H_strip = 42.0 + 2.16           rounded up to the 0.270 um row
+
+C (10 um planned) and W_west (26 um) are rounded up so that ``u_diffusion0``
+and the partition pitch W_p + C fall on a 0.432 um grid, which keeps the
+partitions on the site grid and their M5 pins on the top's tracks. A margin of
+1.08 um lies between core and die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition die
+     - 81.32 x 160.65 um
+   * - channel, strip, west end
+     - 10.26 um, 44.28 um, 26.14 um
+   * - core
+     - 382.21 x 204.93 um
+   * - die
+     - 384.37 x 207.09 um (1.86 to 1)
+   * - top's cells, placed
+     - 2,392 um2 (13,438 cells, 3,917 scan flops) in 15,548 um2 of rows
+
+The strip macros stand upright, flush with the south edge of the core on the
+tracks of their pins, each under the partition whose unit it serves and never
+under a channel. The histogram's register file is under ``u_diffusion0``, its
+pins facing the histogram. The detector's q line buffers stand as a facing
+pair (MY and R0) under ``u_diffusion1`` and its level line buffers under
+``u_diffusion2``, nearest the output stage. The candidate FIFO is under
+``u_diffusion3``, mirrored so that its pins face a 12.96 um column at the east
+end that holds the candidate link's registers. The planned strip of about
+30 um with the macros turned R90 does not fit, because two turned line
+buffers need 84 um and their halos under one partition of 81.32 um, and a
+turned line buffer left 292 router markers at its pin edge, where the upright
+ones left none. The strip is therefore as tall as an upright macro.
+
+No row lies within 2.16 um of a partition or macro, and the channels carry no
+rows above the strip. The registers of each router hop are held in the strip
+within 10 um of their channel. The input stage, the sequencer and the
+histogram lie under ``u_diffusion0``, the register port and the reset and
+clock logic at the west end, and the output stage under ``u_diffusion3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - ``clk``, ``reg_clk``, resets, ``s_axil_*``, ``irq``, scan, ``test_mode``
+     - west, M4
+     - whole edge
+   * - ``s_axis_*``
+     - south, M5
+     - west end and the west 30% of ``u_diffusion0``
+   * - ``m_axis_*``
+     - south, M5
+     - under ``u_diffusion3``, west of the FIFO
+   * - ``cand_*``
+     - south, M5
+     - the east column, beside the FIFO's pins
+
+The top's signals route on M2 to M7, clocks on M4 to M7. The grid has the
+partition's M1 and M2 rails and M5 and M6 straps in the strip, M7 straps of
+0.544 um at a 5.32 um pitch over the whole block, which join the partitions'
+M6 pins, and an M8/M9 mesh of 1.6 um straps at a 10 um pitch with VDD and VSS
+5 um apart. Via arrays from M6 to M7 have a cut pitch of 0.078 um and from M8
+to M9 of 0.114 um. Over each strip macro M5 straps join its M4 supply pins
+and end 1.5 um short of its signal-pin edge.
+
+The block is fed by a bump array at a 50 um pitch over the die, at x = 25 +
+50i and y = 25 + 50j, with VDD where i + j is even and VSS elsewhere: 32 bumps
+on this die. The M9 straps of each supply repeat every 10 um, 2.5 um off the
+bump columns, so that a 16 um pad covers two straps of its own supply, and
+the sign-off configuration takes three feed points on each of them. The flow's own analysis, with the
+partitions as loads of 40 mW each and default activity, estimates a static
+drop of 1.7% on VDD and 1.8% on VSS against the top's share of 1.8%.
+
 Partition port budgets
 ----------------------
 

@@ -6,6 +6,11 @@ set targets {
   }
   nlss_top {
     channel 12.0 keep_out 2.0 top_layer M7 supply_layer M9 chains 8 gated 0.95 slvt 0.35
+    width_over_height {1.8 2.2} partition_row 4 strip_orientations {R0 MY}
+    pin_sides {
+      {{clk reg_clk rst_n reg_rst_n s_axil_* irq scan_* test_mode} west 0.0 1.0}
+      {s_axis_* south 0.0 0.5} {m_axis_* south u_diffusion3} {cand_* south 0.95 1.0}
+    }
   }
 }
 set level $::env(LEVEL)
@@ -56,7 +61,7 @@ if {$stage ne "netlist"} {
 }
 
 # utilization and outline at the floorplan
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && [dict exists $target utilization]} {
   set cell_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -72,6 +77,13 @@ if {$stage eq "floorplan"} {
   set aspect [expr {double([$core dy]) / [$core dx]}]
   result outline [expr {$aspect >= $least && $aspect <= $most}] \
     [format "core %.2f x %.2f um, height over width %.2f" [microns [$core dx]] [microns [$core dy]] $aspect]
+}
+
+if {$stage eq "floorplan" && [dict exists $target width_over_height]} {
+  lassign [dict get $target width_over_height] least most
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result outline [expr {$ratio >= $least && $ratio <= $most}] \
+    [format "die %.2f x %.2f um, width over height %.2f" [microns [$die dx]] [microns [$die dy]] $ratio]
 }
 
 # macros: inside the core, against their edge, signal pins facing the middle
@@ -110,6 +122,37 @@ if {$stage ne "netlist" && [dict exists $target channel]} {
     set gap [microns [expr {[[[lindex $right 0] getBBox] xMin] - [[[lindex $left 0] getBBox] xMax]}]]
     result channel/[[lindex $left 0] getName] [expr {$gap <= [dict get $target channel]}] \
       [format "%.2f um to the next partition, at most %.0f" $gap [dict get $target channel]]
+  }
+}
+
+# partitions in one row along the north edge of the core, west to east in name order; the other
+# macros in the strip under them, in their orientation, each under one partition and never under a channel
+if {$stage ne "netlist" && [dict exists $target partition_row]} {
+  set row [lsort -integer -index 1 [lmap inst $macros {
+    if {[[$inst getMaster] getName] ne "nlss_diffusion"} continue
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  set names [lmap entry $row {[lindex $entry 0] getName}]
+  set wanted [lmap index [lsearch -all $names *] {string cat u_diffusion $index}]
+  set north [lmap entry $row {expr {[[[lindex $entry 0] getBBox] yMax] == [$core yMax]}}]
+  result partition_row [expr {[llength $row] == [dict get $target partition_row] && $names eq $wanted && 0 ni $north}] \
+    "[llength $row] partitions west to east: $names, flush with the north edge: $north"
+  set strip_top [tcl::mathfunc::min {*}[lmap entry $row {[[lindex $entry 0] getBBox] yMin}]]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "nlss_diffusion"} continue
+    set box [$inst getBBox]
+    set under {}
+    foreach entry $row {
+      set partition [[lindex $entry 0] getBBox]
+      if {[$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax]} {
+        set under [[lindex $entry 0] getName]
+      }
+    }
+    set in_strip [expr {[$box yMax] <= $strip_top && [$box yMin] >= [$core yMin]}]
+    set turned [expr {[$inst getOrient] in [dict get $target strip_orientations]}]
+    result strip/[$inst getName] [expr {$in_strip && $turned && $under ne ""}] \
+      "[$inst getOrient] at ([microns [$box xMin]], [microns [$box yMin]]),\
+ [expr {$in_strip ? {in} : {outside}}] the strip, [expr {$under ne {} ? "under $under" : {under a channel}}]"
   }
 }
 
@@ -162,6 +205,33 @@ if {$stage ne "netlist" && [dict exists $target pin_edges]} {
   }
   result pins [expr {[llength $misplaced] == 0}] \
     "[llength [$block getBTerms]] ports on the [dict get $target pin_edges] edge, misplaced: [llength $misplaced] [lrange $misplaced 0 9]"
+}
+
+if {$stage ne "netlist" && [dict exists $target pin_sides]} {
+  set misplaced {}
+  set placed 0
+  foreach side [dict get $target pin_sides] {
+    lassign $side patterns edge from to
+    if {$to eq ""} {
+      set span [[$block findInst $from] getBBox]
+      set from [expr {double([$span xMin]) / [$die dx]}]
+      set to [expr {double([$span xMax]) / [$die dx]}]
+    }
+    foreach port [$block getBTerms] {
+      set name [$port getName]
+      if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+      incr placed
+      set box [$port getBBox]
+      switch $edge {
+        west { set ok [expr {[$box xMin] == [$die xMin]}]; set place [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}] }
+        south { set ok [expr {[$box yMin] == [$die yMin]}]; set place [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}] }
+      }
+      if {!$ok || $place < $from || $place > $to} { lappend misplaced $name }
+    }
+  }
+  set signals [llength [lmap port [$block getBTerms] { if {[[$port getNet] getSigType] in {POWER GROUND}} continue; set port }]]
+  result pins [expr {[llength $misplaced] == 0 && $placed == $signals}] \
+    "$placed of $signals ports in their groups, misplaced: [llength $misplaced] [lrange $misplaced 0 9]"
 }
 
 # routing layers: the flow's settings, the pins and the supply wires
@@ -225,6 +295,8 @@ proc scan_reach {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> index]} {
+        lappend flops [list $inst $index]
       } elseif {[set output [single_stage $inst]] ne "NULL" && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       }
@@ -242,16 +314,31 @@ if {$stage eq "placed"} {
   set broken {}
   for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     set length 0
+    set passed {}
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while 1 {
       lassign [scan_reach $net] flops ports
       if {[llength $flops] == 0 && "scan_out\[$chain\]" in $ports} break
       if {[llength $flops] != 1 || $length > $scan_flops} { lappend broken $chain; break }
+      if {[llength [lindex $flops 0]] == 2} {
+        # through a chain of a hardened partition, from its scan input to the scan output of that index
+        lassign [lindex $flops 0] partition index
+        lappend passed "[$partition getName]/$index"
+        set net [[$partition findITerm "scan_out\[$index\]"] getNet]
+        continue
+      }
       incr length
       set net [[[lindex $flops 0] findITerm QN] getNet]
     }
+    # the top's chain i runs through chains 2(i mod 2) and 2(i mod 2) + 1 of u_diffusion<i/2>
+    if {[dict exists $target partition_row]} {
+      set partition "u_diffusion[expr {$chain / 2}]"
+      set wanted [list $partition/[expr {2 * ($chain % 2)}] $partition/[expr {2 * ($chain % 2) + 1}]]
+      if {$passed ne $wanted && $chain ni $broken} { lappend broken $chain }
+      set length "$length+[join $passed +]"
+    }
     lappend lengths $length
-    incr chained $length
+    incr chained [lindex [split $length +] 0]
   }
   result chains [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
     "[dict get $target chains] chains of $lengths flops, $chained of $scan_flops scan flops, broken: $broken"

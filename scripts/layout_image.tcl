@@ -9,6 +9,7 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
+gui::set_display_controls "Misc/Regions" visible false
 
 # the window of a session without a screen has no size yet, so the area is given
 set die [[ord::get_db_block] getDieArea]

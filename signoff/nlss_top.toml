@@ -1,6 +1,10 @@
-include = "signoff/nlss_top.limits.toml"
+include = ["signoff/nlss_top.limits.toml", "signoff/nlss_top.bumps.toml"]
 design = "designs/nlss_top.json"
 related_clocks = [["clk", "reg_clk"]]
+
+# views of the partition: final, or 6_place for an early run on the placed top
+[vars]
+partition = "final"
 
 [files]
 synth = "build/nlss_top/1_synth.v"
@@ -52,9 +56,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # the hardened partition, placed four times
 [[macro]]
 name = "nlss_diffusion"
-lef = "build/nlss_diffusion/final.lef"
+lef = "build/nlss_diffusion/$partition.lef"
 gds = "build/nlss_diffusion/final.gds"
-lib = { slow = "build/nlss_diffusion/final_slow.lib", typical = "build/nlss_diffusion/final_typical.lib", fast = "build/nlss_diffusion/final_fast.lib" }
+lib = { slow = "build/nlss_diffusion/${partition}_slow.lib", typical = "build/nlss_diffusion/${partition}_typical.lib", fast = "build/nlss_diffusion/${partition}_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -9,6 +9,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+if {[info exists setup_repair] && $setup_repair} {
+  # the top's paths cross the strip before the tree is built, so its placed setup misses are mended here
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+}
 check_placement -verbose
 check_macros
 check_supplies

@@ -1,5 +1,10 @@
 source $::env(FLOW_DIR)/lib/checks.tcl
 read_sdc_strictly $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the platform gives M8 and M9 no resistance, which stops the drop analysis; values of the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

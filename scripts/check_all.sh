@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# specification side: model and cases
+step model_cases /usr/bin/python3 model/make_cases.py --check
+step level_range /usr/bin/python3 model/check_range.py
+
+# sign-off's function checks on the RTL
+step signoff_top_function signoff run signoff/nlss_top.toml --only ${TOP_FUNCTION_CHECKS:-lock,design,bench}
+step signoff_partition_function signoff run signoff/nlss_diffusion.toml --only ${PARTITION_FUNCTION_CHECKS:-lock,design,bench}
+
+# the partition through placement, its equivalence and the floorplan, scan and threshold targets
+step place_partition make place-nlss_diffusion synth-nlss_top
+step equivalence_partition make equivalence-nlss_diffusion
+step floorplan make check-floorplan-nlss_diffusion check-gating-nlss_top
+step scan_partition make check-scan-nlss_diffusion
+step threshold_partition make check-vt-nlss_diffusion
+step reset_four_state make check-xprop
+
+# sign-off's early checks on each level
+step early_partition make early-nlss_diffusion
+step early_top make early-nlss_top-netlist
+
+echo "checks:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
