@@ -243,3 +243,8 @@ check-vt-$(1): $(NETLIST_$(1))
 	@$(PYTHON) scripts/check_vt.py --limit $(SLVT_LIMIT) $(NETLIST_$(1))
 endef
 $(foreach design,$(LAYOUT_DESIGNS),$(eval $(call vt_rules,$(design))))
+
+# the landing gate: function checks of sign-off, both levels placed, the own checks and the early runs
+.PHONY: ci
+ci:
+	scripts/check_all.sh

@@ -29,9 +29,13 @@ First review of the plan
    * - R2
      - high
      - Five SRAMs of 42 um do not fit under two partitions.
-     - South strip of about 30 um with six SRAMs turned R90, spread and never
-       under a channel; one turned SRAM is routed and checked first.
-     - top floorplan check and strip route
+     - Six SRAMs spread along the strip, never under a channel. The turned
+       (R90) SRAM was routed first and left 292 router markers at its pin
+       edge, and two turned line buffers do not fit under one partition of
+       81.32 um, so the plan's fallback stands: upright SRAMs in a strip of
+       44.28 um, die 384.37 x 207.09 um.
+     - top floorplan check; trial route of the turned SRAM; whole-top route
+       check (no markers)
    * - R3
      - high
      - Odd widths flip the line buffers' read/write parity at each row, and

@@ -31,17 +31,18 @@ step level_range /usr/bin/python3 model/check_range.py
 step signoff_top_function signoff run signoff/nlss_top.toml --only ${TOP_FUNCTION_CHECKS:-lock,design,bench}
 step signoff_partition_function signoff run signoff/nlss_diffusion.toml --only ${PARTITION_FUNCTION_CHECKS:-lock,design,bench}
 
-# the partition through placement, its equivalence and the floorplan, scan and threshold targets
-step place_partition make place-nlss_diffusion synth-nlss_top
+# both levels through placement, the partition's equivalence, and the floorplan, scan and threshold targets
+step place_partition make place-nlss_diffusion
+step place_top make place-nlss_top
 step equivalence_partition make equivalence-nlss_diffusion
-step floorplan make check-floorplan-nlss_diffusion check-gating-nlss_top
-step scan_partition make check-scan-nlss_diffusion
-step threshold_partition make check-vt-nlss_diffusion
+step floorplan make check-floorplan
+step scan make check-scan-nlss_diffusion check-scan-nlss_top
+step threshold make check-vt
 step reset_four_state make check-xprop
 
-# sign-off's early checks on each level
+# sign-off's early checks on each placed level
 step early_partition make early-nlss_diffusion
-step early_top make early-nlss_top-netlist
+step early_top make early-nlss_top
 
 echo "checks:$failures"
 echo "$passed passed, $failed failed"
