@@ -51,8 +51,20 @@
     "seconds": 40,
     "instance": "dut.u_diffusion0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=frame",
+      "+test=bypass",
+      "+test=idle",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=bypass",
+      "+test=sizes",
+      "+test=cameras",
+      "+test=crossing",
+      "+test=reset_core +seed=1",
+      "+test=reset_reg +seed=2",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/nlss_model.py",

@@ -118,9 +118,14 @@ module nlss_diff_linebuf (
     update_count <= update_address + 8'd1;
   end
 
-  // one port: a read and a write never meet, and the buffers rest outside a pass
+  // one port: a read and a write never meet, and the buffers rest outside a pass. The checks wait
+  // for a first reset, since the control flops hold any value before it.
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      checks_armed <= 1'b1;
+    if (checks_armed === 1'b1 && !reset) begin
       assert ((write_request & {6{read_request}}) == 6'd0);
       assert (!(first_row_write & update_write));
       assert (pass_active | chip_enable == 6'd0);
