@@ -132,7 +132,8 @@ and, on a frame-start pass, when the histogram has resolved k. The sequencer
 then raises the done event and loads the next descriptor.
 
 Between passes, and after a core reset, the router accepts and drops input
-beats until one arrives with ``tuser`` set. That beat waits in the input
+beats until one arrives with ``tuser`` set, so ``s_axis_tready`` is high
+while it waits. That beat waits in the input
 register, with ``s_axis_tready`` low, until a pass is loaded, and then
 starts the pass. A pass takes exactly width times height input beats.
 ``tlast`` and ``tuser`` on input beats are not checked against the
