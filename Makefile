@@ -52,7 +52,7 @@ stage_env = DESIGN=$(1) FLOW_DIR=flow REPORTS=$(BUILD)/$(1)/reports SDC=constrai
   MACRO_LIBS="$(call macro_libs,$(1)) $(BLOCK_LIBS_$(1))" MACRO_LEFS="$(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))"
 stage = $(call timed,$(stage_env) $(call layout,flow/lib/$(2).tcl,$(BUILD)/$(1)/logs/$(4).log) > /dev/null,$(4),$(1))
 stage_inputs = $(call hash,flow/lib/libraries.tcl flow/lib/timing.tcl flow/lib/checks.tcl flow/lib/save.tcl flow/$(1)/setup.tcl \
-  constraints/$(1).func.sdc tools/tools.mk)
+  constraints/$(1).func.sdc tools/tools.mk $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
 
 define layout_rules
 .PHONY: floorplan-$(1) place-$(1)
@@ -60,7 +60,7 @@ floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/6_place.odb
 
 $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.def &: $(call stage_inputs,$(1)) \
-    $(call hash,flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $(BUILD)/$(1)/1_synth.v)
+    $(call hash,flow/lib/floorplan.tcl $(wildcard flow/$(1)/*.tcl) $(BUILD)/$(1)/1_synth.v)
 	@$$(call stage,$(1),floorplan,,2_floorplan)
 $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/3_scan.def &: $(call stage_inputs,$(1)) \
     $(call hash,flow/lib/scan_swap.tcl $(BUILD)/$(1)/2_floorplan.odb)
