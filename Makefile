@@ -87,12 +87,15 @@ corner_code_fast := FF
 views-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.lef $(foreach corner,$(CORNERS),$(BUILD)/nlss_diffusion/6_place_$(corner).lib)
 $(BUILD)/nlss_diffusion/model.sdc: $(call hash,constraints/nlss_diffusion.func.sdc)
 	grep -v set_driving_cell constraints/nlss_diffusion.func.sdc > $@
-$(BUILD)/nlss_diffusion/6_place_%.lib: $(call hash,flow/lib/timing_model.tcl flow/lib/libraries.tcl \
+define view_rules
+$(BUILD)/nlss_diffusion/6_place_$(1).lib: $(call hash,flow/lib/timing_model.tcl flow/lib/libraries.tcl \
     $(BUILD)/nlss_diffusion/6_place.odb $(BUILD)/nlss_diffusion/model.sdc tools/tools.mk)
-	@$(call timed,DESIGN=nlss_diffusion CORNER=$* FLOW_DIR=flow SDC=$(BUILD)/nlss_diffusion/model.sdc \
-	  STAGE_IN=$(BUILD)/nlss_diffusion/6_place.odb MODEL_OUT=$@ MACRO_LIBS="$(call macro_libs,nlss_diffusion)" \
-	  STDCELL_LIBS="$(subst _SS_,_$(corner_code_$*)_,$(STDCELL_LIBS))" \
-	  $(call layout,flow/lib/timing_model.tcl,$(BUILD)/nlss_diffusion/logs/model_$*.log) > /dev/null,model_$*,nlss_diffusion)
+	@$$(call timed,DESIGN=nlss_diffusion CORNER=$(1) FLOW_DIR=flow SDC=$(BUILD)/nlss_diffusion/model.sdc \
+	  STAGE_IN=$(BUILD)/nlss_diffusion/6_place.odb MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_diffusion)" \
+	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
+	  $$(call layout,flow/lib/timing_model.tcl,$(BUILD)/nlss_diffusion/logs/model_$(1).log) > /dev/null,model_$(1),nlss_diffusion)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
 
 # feed points of the top's grid at the bump array, for the sign-off configuration
 .PHONY: bumps-nlss_top
