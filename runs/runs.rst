@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each layout run that decided something. Timing is at SS with
+5% derates, 25 ps setup and 8 ps hold uncertainty, ideal clocks and
+placement parasitics. Area is the placed design area over the core,
+macros included. The commit is the one whose files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router markers
+     - area
+     - record
+   * - p1
+     - ce26099
+     - ``nlss_diffusion``
+     - detailed placement
+     - +10.2
+     - 0
+     - +5.6
+     - 0.099 (placement)
+     - not routed
+     - 7,064 um2, 56%
+     - `Partition: first placement`_
+   * - p2
+     - 8312c73
+     - ``nlss_diffusion``
+     - detailed placement
+     - +12.5
+     - 0
+     - +7.4
+     - 0.099 (placement)
+     - not routed
+     - 7,064 um2, 56%
+     - `Partition: first placement`_
+   * - p3
+     - 71bed19
+     - ``nlss_diffusion``
+     - detailed placement
+     - +9.5
+     - 0
+     - +7.2
+     - 0.099 (placement)
+     - not routed
+     - 7,047 um2, 56%
+     -
+   * - t1
+     - 92a6217
+     - ``nlss_top``
+     - trial route, one SRAM turned R90
+     - not timed
+     -
+     -
+     -
+     - 292
+     -
+     - `Top: a line buffer turned on its side in the strip`_
+   * - t2
+     - 92a6217
+     - ``nlss_top``
+     - detailed placement, trial route
+     - +41.6
+     - 0
+     - +20.7
+     - none (global route)
+     - 0
+     - 58,184 um2, 74%
+     - `Top: first placement`_
+   * - t3
+     - 71bed19
+     - ``nlss_top``
+     - detailed placement
+     - +32.1
+     - 0
+     - +20.5
+     - 0.096 (placement)
+     - not routed
+     - 58,184 um2, 74%
+     -
+
+.. include:: nlss_diffusion_first_placement.rst
+.. include:: nlss_top_turned_sram.rst
+.. include:: nlss_top_first_placement.rst
