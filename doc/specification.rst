@@ -339,10 +339,8 @@ instantiated without parameter overrides.
 The plan counted about 25,000 cells for the partition and 17,000 for the
 top. The first syntheses gave 15,859 and about 13,400, and placement 16,764
 and 13,438 with scan flops and port buffers, every unit at full size and one
-pixel per cycle. The window and the smoothing are shift-and-add logic, and
-the five multipliers of the gradient, conductance and update are narrower
-than the plan assumed, so the partition is planned at about 17,000 cells and
-the top at about 13,500. The design then has about 81,000 cells and 30 SRAM
+pixel per cycle. The partition is therefore planned at about 17,000 cells
+and the top at about 13,500. The design then has about 81,000 cells and 30 SRAM
 macros.
 
 Clocks, resets and modes
