@@ -237,8 +237,8 @@ The counts wrap.
      - 0
      - [0] size or camera rejected, [1] frame start without
        ``u_diffusion0`` recomputing, [2] push into a full queue, [31:16]
-       rejected descriptors since the core reset, modulo 65536. Bits 2:0 are
-       sticky and clear when ``IRQ_STATUS[1]`` is cleared.
+       descriptors rejected or dropped since the core reset, modulo 65536.
+       Bits 2:0 are sticky and clear when ``IRQ_STATUS[1]`` is cleared.
    * - 0x020 to 0x02C
      - ``DESC0`` to ``DESC3``
      - RW
@@ -279,11 +279,17 @@ Outcomes where requests meet
      - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and
        ``IRQ_STATUS[1]`` are set
    * - write while the core is in reset
-     - not accepted, since ``awready`` and ``wready`` are low; a ``DESC3``
-       or ``K_CAM<n>`` write accepted before the reset gets SLVERR and has no
-       effect
+     - not accepted from the second rising edge of ``reg_clk`` after
+       ``rst_n`` is asserted until the core leaves reset, since ``awready``
+       and ``wready`` are low; a write accepted before that edge is served
+   * - ``DESC3`` write, or ``K_CAM<n>`` write with ``wstrb[0]``, accepted
+       before a core reset ends, with ``rst_n`` asserted more than one
+       ``reg_clk`` cycle before its ``bvalid`` rises
+     - SLVERR, and the write has no effect
    * - read while the core is in reset
-     - served; core values read as their reset values
+     - served; when ``rst_n`` is asserted more than one ``reg_clk`` cycle
+       before ``rvalid`` rises, ``STATUS[16]`` reads 1 and core values read
+       as their reset values
    * - write to ``DESC0`` to ``DESC3`` during a pass
      - takes effect at once in the staging registers and reaches a pass only
        through a push

@@ -2,7 +2,7 @@ module nlss_regs (
   input  wire        reg_clk,
   input  wire        reg_reset_n,
   input  wire        reg_port_reset_n,
-  input  wire        core_port_reset_n,
+  input  wire        core_reg_port_reset_n,
   input  wire        scan_en,
 
   input  wire [11:2] s_axil_awaddr,
@@ -36,8 +36,7 @@ module nlss_regs (
   output reg  [4:0]  det_shift,
 
   input  wire        ack_toggle,
-  input  wire        done_toggle,
-  input  wire [2:0]  error_toggle,
+  input  wire [5:0]  error_counts,
   input  wire [15:0] pass_count,
   input  wire [15:0] error_count,
   input  wire        pass_running,
@@ -61,6 +60,7 @@ module nlss_regs (
   localparam [9:0] WORD_K_CAM0 = 10'h010;
   localparam [9:0] WORD_K_CAM5 = 10'h015;
   localparam [31:0] ID_VALUE = 32'h4E4C5353;
+  localparam [11:0] K_RESET = {6'd40, 6'd40};
 
   function automatic mapped(input [9:0] word);
     begin
@@ -76,14 +76,11 @@ module nlss_regs (
     end
   endfunction
 
-  // resets as seen on reg_clk, with the ready cut sampled at the edge of a transfer
-  wire ready_cut = reg_port_reset_n & core_port_reset_n;
-  reg  core_alive;
-  reg  ready_alive;
+  // the core reset level, registered once since its assertion is asynchronous to reg_clk
+  reg core_alive;
 
   always @(posedge reg_clk) begin
-    core_alive <= core_port_reset_n;
-    ready_alive <= ready_cut;
+    core_alive <= core_reg_port_reset_n;
   end
 
   // transaction state, one hot
@@ -137,33 +134,40 @@ module nlss_regs (
   end
 
   // write decode
-  wire write_execute = state_write_accept & ready_alive;
+  wire write_execute = state_write_accept & reg_reset_n;
   wire write_k = k_word(write_word) & w_strb[0];
   wire write_request = (write_word == WORD_DESC3) | write_k;
+  wire request_send = write_execute & write_request & core_alive;
   wire request_idle = request_toggle == ack_toggle;
 
   wire [31:0] write_mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
-  // events from the core
-  reg       done_seen;
-  reg [2:0] error_seen;
+  // events from the core arrive as counts and are compared with the last counts seen
+  reg  [1:0] done_seen;
+  reg  [5:0] error_seen;
+  wire       done_event = core_alive & (pass_count[1:0] != done_seen);
+  wire [2:0] error_event;
 
-  wire       done_event = core_alive & (done_toggle ^ done_seen);
-  wire [2:0] error_event = {3{core_alive}} & (error_toggle ^ error_seen);
+  assign error_event[0] = core_alive & (error_counts[1:0] != error_seen[1:0]);
+  assign error_event[1] = core_alive & (error_counts[3:2] != error_seen[3:2]);
+  assign error_event[2] = core_alive & (error_counts[5:4] != error_seen[5:4]);
 
   // crossing ends are cleared by the core reset alone
   always @(posedge reg_clk) begin
     if (!core_alive) begin
-      done_seen <= 1'b0;
-      error_seen <= 3'b000;
+      done_seen <= 2'd0;
+      error_seen <= 6'd0;
       request_toggle <= 1'b0;
     end else begin
-      done_seen <= done_toggle;
-      error_seen <= error_toggle;
-      if (write_execute & write_request)
+      done_seen <= pass_count[1:0];
+      error_seen <= error_counts;
+      if (request_send)
         request_toggle <= ~request_toggle;
     end
   end
+
+  // a write waits for the core reset to end and for the last request to be taken, and goes ahead of a read
+  wire write_presented = core_alive & request_idle & aw_valid & w_valid;
 
   // bready and rready enter the response state directly, since a registered copy would repeat a response
   reg bresp_error;
@@ -180,31 +184,31 @@ module nlss_regs (
       state_read_response <= 1'b0;
       bresp_error <= 1'b0;
     end else begin
-      state_write_ready <= state_idle & core_alive & request_idle & aw_valid & w_valid;
-      state_read_ready <= state_idle & core_alive & ~(request_idle & aw_valid & w_valid) & ar_valid;
+      state_write_ready <= state_idle & write_presented;
+      state_read_ready <= state_idle & ~write_presented & ar_valid;
       state_write_accept <= state_write_ready;
       state_read_accept <= state_read_ready;
-      state_write_wait <= (write_execute & write_request) | (state_write_wait & core_alive & ~request_idle);
-      state_write_response <= (write_execute & ~write_request)
+      state_write_wait <= request_send | (state_write_wait & core_alive & ~request_idle);
+      state_write_response <= (state_write_accept & ~request_send)
                             | (state_write_wait & (~core_alive | request_idle))
                             | (state_write_response & ~s_axil_bready);
-      state_read_response <= (state_read_accept & ready_alive) | (state_read_response & ~s_axil_rready);
-      state_idle <= (state_idle & ~(core_alive & ((request_idle & aw_valid & w_valid) | ar_valid)))
-                  | (state_write_accept & ~ready_alive)
-                  | (state_read_accept & ~ready_alive)
+      state_read_response <= state_read_accept | (state_read_response & ~s_axil_rready);
+      state_idle <= (state_idle & ~write_presented & ~ar_valid)
                   | (state_write_response & s_axil_bready)
                   | (state_read_response & s_axil_rready);
-      if (write_execute)
-        bresp_error <= ~mapped(write_word);
+
+      // a descriptor push or k write that the core has not taken before its reset is lost
+      if (state_write_accept)
+        bresp_error <= ~mapped(write_word) | (write_request & ~core_alive);
       else if (state_write_wait)
-        bresp_error <= request_push & (~core_alive | error_event[2]);
+        bresp_error <= ~core_alive | error_event[2];
     end
   end
 
-  // ports, readies and valids cut by the asynchronously asserted resets
-  assign s_axil_awready = state_write_ready & ready_cut;
-  assign s_axil_wready = state_write_ready & ready_cut;
-  assign s_axil_arready = state_read_ready & ready_cut;
+  // readies and valids cut by the asynchronously asserted register-port reset alone
+  assign s_axil_awready = state_write_ready & reg_port_reset_n;
+  assign s_axil_wready = state_write_ready & reg_port_reset_n;
+  assign s_axil_arready = state_read_ready & reg_port_reset_n;
   assign s_axil_bvalid = state_write_response & reg_port_reset_n;
   assign s_axil_rvalid = state_read_response & reg_port_reset_n;
   assign s_axil_bresp = {bresp_error, 1'b0};
@@ -253,9 +257,11 @@ module nlss_regs (
     .gated_clk   (shift_clk)
   );
 
+  // the core takes these by the reg_clk edge after the request toggles, so a register-port reset that opens
+  // the gate cannot change them first
   nlss_clock_gate u_request_gate (
     .clk         (reg_clk),
-    .enable      (write_execute & write_request),
+    .enable      (request_send | ~reg_reset_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -330,6 +336,25 @@ module nlss_regs (
     end
   end
 
+  // core values read as their reset values while the core is in reset
+  reg  [11:0] camera_bins;
+  wire [11:0] camera_view = core_alive ? camera_bins : K_RESET;
+  wire [4:0]  queue_view = queue_count & {5{core_alive}};
+  wire        running_view = pass_running & core_alive;
+  wire [15:0] pass_view = pass_count & {16{core_alive}};
+  wire [15:0] error_view = error_count & {16{core_alive}};
+
+  always @(*) begin
+    case (read_word[2:0])
+      3'd0: camera_bins = {active_bins[5:0], pending_bins[5:0]};
+      3'd1: camera_bins = {active_bins[11:6], pending_bins[11:6]};
+      3'd2: camera_bins = {active_bins[17:12], pending_bins[17:12]};
+      3'd3: camera_bins = {active_bins[23:18], pending_bins[23:18]};
+      3'd4: camera_bins = {active_bins[29:24], pending_bins[29:24]};
+      default: camera_bins = {active_bins[35:30], pending_bins[35:30]};
+    endcase
+  end
+
   // read data
   reg  [31:0] read_value;
   reg         rresp_error;
@@ -339,38 +364,43 @@ module nlss_regs (
     case (read_word)
       WORD_ID: read_value = ID_VALUE;
       WORD_CONTROL: read_value = {30'd0, control};
-      WORD_STATUS: read_value = {15'd0, ~core_alive, 3'd0, queue_count, 6'd0, queue_count[4], pass_running};
+      WORD_STATUS: read_value = {15'd0, ~core_alive, 3'd0, queue_view, 6'd0, queue_view[4], running_view};
       WORD_IRQ_STATUS: read_value = {30'd0, irq_status};
-      WORD_PASS_COUNT: read_value = {16'd0, pass_count};
-      WORD_ERROR_INFO: read_value = {error_count, 13'd0, error_flags};
+      WORD_PASS_COUNT: read_value = {16'd0, pass_view};
+      WORD_ERROR_INFO: read_value = {error_view, 13'd0, error_flags};
       WORD_DESC0: read_value = desc0;
       WORD_DESC1: read_value = desc1;
       WORD_DESC2: read_value = desc2;
       WORD_DESC3: read_value = desc3;
       WORD_DET_THRESHOLD: read_value = {1'b0, det_threshold};
       WORD_DET_SHIFT: read_value = {27'd0, det_shift};
-      WORD_K_CAM0 + 10'd0: read_value = {18'd0, active_bins[5:0], 2'd0, pending_bins[5:0]};
-      WORD_K_CAM0 + 10'd1: read_value = {18'd0, active_bins[11:6], 2'd0, pending_bins[11:6]};
-      WORD_K_CAM0 + 10'd2: read_value = {18'd0, active_bins[17:12], 2'd0, pending_bins[17:12]};
-      WORD_K_CAM0 + 10'd3: read_value = {18'd0, active_bins[23:18], 2'd0, pending_bins[23:18]};
-      WORD_K_CAM0 + 10'd4: read_value = {18'd0, active_bins[29:24], 2'd0, pending_bins[29:24]};
-      WORD_K_CAM0 + 10'd5: read_value = {18'd0, active_bins[35:30], 2'd0, pending_bins[35:30]};
-      default: read_value = 32'd0;
+      default: read_value = k_word(read_word) ? {18'd0, camera_view[11:6], 2'd0, camera_view[5:0]} : 32'd0;
     endcase
   end
 
   nlss_clock_gate u_read_gate (
     .clk         (reg_clk),
-    .enable      (state_read_accept),
+    .enable      (state_read_accept | ~reg_reset_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always @(posedge read_clk) begin
     s_axil_rdata <= read_value;
-    rresp_error <= ~mapped(read_word);
+  end
+
+  always @(posedge read_clk) begin
+    if (!reg_reset_n)
+      rresp_error <= 1'b0;
+    else
+      rresp_error <= ~mapped(read_word);
   end
 
   assign s_axil_rresp = {rresp_error, 1'b0};
+
+  // no write is accepted from the second reg_clk edge at which the core is seen in reset
+  assert property (@(posedge reg_clk) disable iff (reg_reset_n !== 1'b1)
+                   !(((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready))
+                     && !core_alive && !$past(core_alive)));
 
 endmodule

@@ -65,42 +65,50 @@ module nlss_router (
   wire [3:0]  after_valid;
   wire [3:0]  after_ready;
 
-  // input boundary stage
+  // input boundary stage, each beat with its first-of-pass and row-end marks
   reg        input_ready;
   reg        drop_mode;
-  reg        input_done;
+  reg        input_armed;
+  reg        input_start;
   reg        input_valid;
   reg        input_skid_valid;
-  reg [31:0] input_data;
-  reg [31:0] input_skid_data;
+  reg [33:0] input_data;
+  reg [33:0] input_skid_data;
   reg [9:0]  input_column;
   reg [8:0]  input_row;
 
-  wire input_phase = pass_active & ~input_done;
+  // between passes beats are dropped until one carries tuser, which opens the next pass
   wire input_arrive = s_axis_tvalid & input_ready;
-  wire input_take = input_arrive & (s_axis_tuser | ~drop_mode);
-  wire input_move = input_valid & input_phase & seg_ready[0];
+  wire input_first = input_arrive & drop_mode & s_axis_tuser;
+  wire input_take = input_arrive & (~drop_mode | s_axis_tuser);
+  wire input_row_end = ~drop_mode & (input_column == width_last);
+  wire input_final = input_take & input_row_end & (input_row == height_last);
+  wire [33:0] input_word = {drop_mode, input_row_end, s_axis_tdata};
+
+  // the first beat of a pass leaves only once its pass is loaded
+  wire input_open = pass_active & (~input_data[33] | input_start);
+  wire input_move = input_valid & input_open & seg_ready[0];
   wire input_main_free = ~input_valid | input_move;
   wire input_main_load = input_main_free & (input_skid_valid | input_take);
   wire input_skid_load = input_take & ~input_main_free;
-  wire input_last_beat = input_move & (input_column == width_last) & (input_row == height_last);
 
   wire input_skid_next = ~input_main_free & (input_skid_valid | input_take);
-  wire drop_next = drop_mode & ~(input_arrive & s_axis_tuser);
-  wire input_done_next = ~pass_load & (input_done | input_last_beat);
+  wire drop_next = (drop_mode & ~input_first) | input_final;
+  wire armed_next = pass_load | (input_armed & ~input_final);
 
-  // after a core reset, beats are dropped until one carries tuser
   always @(posedge clk) begin
     if (!rst_n) begin
       input_ready <= 1'b0;
       drop_mode <= 1'b1;
-      input_done <= 1'b0;
+      input_armed <= 1'b0;
+      input_start <= 1'b0;
       input_valid <= 1'b0;
       input_skid_valid <= 1'b0;
     end else begin
-      input_ready <= ~input_skid_next & (drop_next | (pass_active & ~input_done_next));
+      input_ready <= ~input_skid_next & (drop_next | armed_next);
       drop_mode <= drop_next;
-      input_done <= input_done_next;
+      input_armed <= armed_next;
+      input_start <= pass_load | (input_start & ~(input_move & input_data[33]));
       if (input_main_free)
         input_valid <= input_skid_valid | input_take;
       input_skid_valid <= input_skid_next;
@@ -128,26 +136,26 @@ module nlss_router (
   );
 
   always @(posedge input_main_clk) begin
-    input_data <= input_skid_valid ? input_skid_data : s_axis_tdata;
+    input_data <= input_skid_valid ? input_skid_data : input_word;
   end
 
   always @(posedge input_skid_clk) begin
-    input_skid_data <= s_axis_tdata;
+    input_skid_data <= input_word;
   end
 
-  // input position, which marks the first beat and the row ends
+  // beats taken into the pass, the first one before or after its pass is loaded
   nlss_clock_gate u_input_count_gate (
     .clk         (clk),
-    .enable      (pass_load | input_move),
+    .enable      (input_take),
     .test_enable (scan_en),
     .gated_clk   (input_count_clk)
   );
 
   always @(posedge input_count_clk) begin
-    if (pass_load) begin
-      input_column <= 10'd0;
+    if (drop_mode) begin
+      input_column <= 10'd1;
       input_row <= 9'd0;
-    end else if (input_column == width_last) begin
+    end else if (input_row_end) begin
       input_column <= 10'd0;
       input_row <= input_row + 9'd1;
     end else begin
@@ -155,11 +163,8 @@ module nlss_router (
     end
   end
 
-  wire input_user = (input_column == 10'd0) & (input_row == 9'd0);
-  wire input_last = input_column == width_last;
-
-  assign seg_data[0] = {input_user, input_last, input_data};
-  assign seg_valid[0] = input_valid & input_phase;
+  assign seg_data[0] = input_data;
+  assign seg_valid[0] = input_valid & input_open;
 
   // bypass multiplexers select on the mask, which is stable for the pass
   genvar p;
@@ -264,8 +269,8 @@ module nlss_router (
   );
 
   assign m_axis_tdata = output_stage_data[31:0];
-  assign m_axis_tlast = output_stage_data[32];
-  assign m_axis_tuser = output_stage_data[33];
+  assign m_axis_tlast = output_stage_data[32] & output_stage_valid;
+  assign m_axis_tuser = output_stage_data[33] & output_stage_valid;
   assign m_axis_tvalid = output_stage_valid & port_reset_n;
 
 endmodule

@@ -12,13 +12,12 @@ module nlss_sequencer (
   input  wire [30:0] det_threshold,
   input  wire [4:0]  det_shift,
   output reg         ack_toggle,
-  output reg         done_toggle,
-  output reg  [2:0]  error_toggle,
+  output reg  [5:0]  error_counts,
   output reg  [15:0] pass_count,
   output reg  [15:0] error_count,
   output wire        pass_running,
   output reg  [4:0]  queue_count,
-  output reg         k_write,
+  output wire        k_write,
 
   output wire        pass_load,
   output wire        pass_active,
@@ -86,6 +85,9 @@ module nlss_sequencer (
   wire push = pending & request_push & ~queue_full;
   wire drop = pending & request_push & queue_full;
 
+  // a k write is taken in the cycle it is seen, like a push
+  assign k_write = pending & ~request_push;
+
   // queue entries, each on its own gate
   wire [ENTRY_WIDTH-1:0] entries [0:15];
 
@@ -152,7 +154,6 @@ module nlss_sequencer (
       state_run <= 1'b0;
       request_seen <= 1'b0;
       ack_toggle <= 1'b0;
-      k_write <= 1'b0;
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       queue_count <= 5'd0;
@@ -165,7 +166,6 @@ module nlss_sequencer (
       request_seen <= request_toggle;
       if (pending)
         ack_toggle <= ~ack_toggle;
-      k_write <= pending & ~request_push;
       if (push)
         write_pointer <= write_pointer + 4'd1;
       if (pop)
@@ -246,13 +246,10 @@ module nlss_sequencer (
   );
 
   always @(posedge done_clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pass_count <= 16'd0;
-      done_toggle <= 1'b0;
-    end else begin
+    else
       pass_count <= pass_count + 16'd1;
-      done_toggle <= ~done_toggle;
-    end
   end
 
   nlss_clock_gate u_error_gate (
@@ -262,12 +259,15 @@ module nlss_sequencer (
     .gated_clk   (error_clk)
   );
 
-  // rejects are at least two cycles apart, so each toggle is seen on reg_clk
+  // events of each kind counted modulo 4, so that the register port sees two of them in one reg_clk cycle
   always @(posedge error_clk) begin
-    if (!rst_n)
-      error_toggle <= 3'b000;
-    else
-      error_toggle <= error_toggle ^ {drop, reject_event & take_frame_bad, reject_event & take_size_bad};
+    if (!rst_n) begin
+      error_counts <= 6'd0;
+    end else begin
+      error_counts[1:0] <= error_counts[1:0] + {1'b0, reject_event & take_size_bad};
+      error_counts[3:2] <= error_counts[3:2] + {1'b0, reject_event & take_frame_bad};
+      error_counts[5:4] <= error_counts[5:4] + {1'b0, drop};
+    end
   end
 
   // the count follows its events by a cycle

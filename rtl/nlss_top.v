@@ -73,8 +73,7 @@ module nlss_top (
   wire [30:0] det_threshold;
   wire [4:0]  det_shift;
   wire        ack_toggle;
-  wire        done_toggle;
-  wire [2:0]  error_toggle;
+  wire [5:0]  error_counts;
   wire [15:0] pass_count;
   wire [15:0] error_count;
   wire        pass_running;
@@ -151,48 +150,47 @@ module nlss_top (
   );
 
   nlss_regs u_regs (
-    .reg_clk           (reg_clk),
-    .reg_reset_n       (reg_reset_n),
-    .reg_port_reset_n  (reg_port_reset_n),
-    .core_port_reset_n (core_reg_port_reset_n),
-    .scan_en           (scan_en),
-    .s_axil_awaddr     (s_axil_awaddr[11:2]),
-    .s_axil_awvalid    (s_axil_awvalid),
-    .s_axil_awready    (s_axil_awready),
-    .s_axil_wdata      (s_axil_wdata),
-    .s_axil_wstrb      (s_axil_wstrb),
-    .s_axil_wvalid     (s_axil_wvalid),
-    .s_axil_wready     (s_axil_wready),
-    .s_axil_bresp      (s_axil_bresp),
-    .s_axil_bvalid     (s_axil_bvalid),
-    .s_axil_bready     (s_axil_bready),
-    .s_axil_araddr     (s_axil_araddr[11:2]),
-    .s_axil_arvalid    (s_axil_arvalid),
-    .s_axil_arready    (s_axil_arready),
-    .s_axil_rdata      (s_axil_rdata),
-    .s_axil_rresp      (s_axil_rresp),
-    .s_axil_rvalid     (s_axil_rvalid),
-    .s_axil_rready     (s_axil_rready),
-    .irq               (irq),
-    .request_toggle    (request_toggle),
-    .request_push      (request_push),
-    .desc0             (desc0),
-    .desc1             (desc1),
-    .desc2             (desc2),
-    .desc3             (desc3),
-    .k_camera          (k_camera),
-    .k_bin             (k_bin),
-    .det_threshold     (det_threshold),
-    .det_shift         (det_shift),
-    .ack_toggle        (ack_toggle),
-    .done_toggle       (done_toggle),
-    .error_toggle      (error_toggle),
-    .pass_count        (pass_count),
-    .error_count       (error_count),
-    .pass_running      (pass_running),
-    .queue_count       (queue_count),
-    .pending_bins      (pending_bins),
-    .active_bins       (active_bins)
+    .reg_clk               (reg_clk),
+    .reg_reset_n           (reg_reset_n),
+    .reg_port_reset_n      (reg_port_reset_n),
+    .core_reg_port_reset_n (core_reg_port_reset_n),
+    .scan_en               (scan_en),
+    .s_axil_awaddr         (s_axil_awaddr[11:2]),
+    .s_axil_awvalid        (s_axil_awvalid),
+    .s_axil_awready        (s_axil_awready),
+    .s_axil_wdata          (s_axil_wdata),
+    .s_axil_wstrb          (s_axil_wstrb),
+    .s_axil_wvalid         (s_axil_wvalid),
+    .s_axil_wready         (s_axil_wready),
+    .s_axil_bresp          (s_axil_bresp),
+    .s_axil_bvalid         (s_axil_bvalid),
+    .s_axil_bready         (s_axil_bready),
+    .s_axil_araddr         (s_axil_araddr[11:2]),
+    .s_axil_arvalid        (s_axil_arvalid),
+    .s_axil_arready        (s_axil_arready),
+    .s_axil_rdata          (s_axil_rdata),
+    .s_axil_rresp          (s_axil_rresp),
+    .s_axil_rvalid         (s_axil_rvalid),
+    .s_axil_rready         (s_axil_rready),
+    .irq                   (irq),
+    .request_toggle        (request_toggle),
+    .request_push          (request_push),
+    .desc0                 (desc0),
+    .desc1                 (desc1),
+    .desc2                 (desc2),
+    .desc3                 (desc3),
+    .k_camera              (k_camera),
+    .k_bin                 (k_bin),
+    .det_threshold         (det_threshold),
+    .det_shift             (det_shift),
+    .ack_toggle            (ack_toggle),
+    .error_counts          (error_counts),
+    .pass_count            (pass_count),
+    .error_count           (error_count),
+    .pass_running          (pass_running),
+    .queue_count           (queue_count),
+    .pending_bins          (pending_bins),
+    .active_bins           (active_bins)
   );
 
   nlss_sequencer u_sequencer (
@@ -208,8 +206,7 @@ module nlss_top (
     .det_threshold    (det_threshold),
     .det_shift        (det_shift),
     .ack_toggle       (ack_toggle),
-    .done_toggle      (done_toggle),
-    .error_toggle     (error_toggle),
+    .error_counts     (error_counts),
     .pass_count       (pass_count),
     .error_count      (error_count),
     .pass_running     (pass_running),
@@ -439,14 +436,14 @@ module nlss_top (
   assign scan_out = {partition_scan_out[15], partition_scan_out[13], partition_scan_out[11], partition_scan_out[9],
                      partition_scan_out[7], partition_scan_out[5], partition_scan_out[3], partition_scan_out[1]};
 
-  // no transfer while the logic behind a port is in reset
+  // no transfer while the logic behind a port is in reset (the register port serves reads in a core reset)
   wire core_in_reset = ~core_port_reset_n | ~core_reset_n;
-  wire reg_in_reset = ~reg_port_reset_n | ~reg_reset_n | ~core_reg_port_reset_n;
+  wire reg_in_reset = ~reg_port_reset_n | ~reg_reset_n;
 
   assert property (@(posedge clk) !(s_axis_tvalid && s_axis_tready && core_in_reset));
 
   assert property (@(posedge reg_clk) !(((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
-                                         || (s_axil_arvalid && s_axil_arready)) && (reg_in_reset || core_in_reset)));
+                                         || (s_axil_arvalid && s_axil_arready)) && reg_in_reset));
 
   // a bypassed partition's root gate stays closed for the whole pass
   assert property (@(posedge clk) disable iff (core_in_reset) !(pass_running && |(load_bypass & partition_enable)));
