@@ -84,5 +84,5 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # ahead of the port's own output delay
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_ports {s_axis_tready m_axis_tvalid cand_valid}]
-set_max_delay 1777.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] \
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports reg_rst_n] \
   -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
