@@ -279,7 +279,7 @@ Outcomes where requests meet
      - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and
        ``IRQ_STATUS[1]`` are set
    * - write while the core is in reset
-     - not accepted from the second rising edge of ``reg_clk`` after
+     - not accepted from the third rising edge of ``reg_clk`` after
        ``rst_n`` is asserted until the core leaves reset, since ``awready``
        and ``wready`` are low; a write accepted before that edge is served
    * - ``DESC3`` write, or ``K_CAM<n>`` write with ``wstrb[0]``, accepted
@@ -289,7 +289,8 @@ Outcomes where requests meet
    * - read while the core is in reset
      - served; when ``rst_n`` is asserted more than one ``reg_clk`` cycle
        before ``rvalid`` rises, ``STATUS[16]`` reads 1 and core values read
-       as their reset values
+       as their reset values. ``STATUS[16]`` reads 0 again within four
+       ``reg_clk`` cycles after ``rst_n`` is released.
    * - write to ``DESC0`` to ``DESC3`` during a pass
      - takes effect at once in the staging registers and reaches a pass only
        through a push
