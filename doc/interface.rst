@@ -299,7 +299,7 @@ Outcomes where requests meet
        the next pass
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
      - the pending k keeps whichever comes last, the write or the
-       histogram's result; the result is written 66 cycles after the pass's
+       histogram's result; the result is written 67 cycles after the pass's
        last squared-gradient sample, before the pass ends, and wins when
        both fall in one cycle
    * - write to ``IRQ_STATUS`` in the cycle an event arrives

@@ -15,8 +15,9 @@ module nlss_candidate_fifo (
 
   // words held anywhere in the unit, 0 to 256
   reg  [8:0]  total;
-  reg  [8:0]  write_pointer;
-  reg  [8:0]  read_pointer;
+  reg         ram_empty;
+  reg  [7:0]  write_pointer;
+  reg  [7:0]  read_pointer;
   reg         read_pending;
   reg  [33:0] head_data;
   reg         head_valid;
@@ -32,7 +33,6 @@ module nlss_candidate_fifo (
   // port schedule
   wire accept = in_valid & ~total[8];
   wire pop = head_valid & out_ready;
-  wire ram_empty = write_pointer == read_pointer;
   wire bypass = accept & ram_empty & ~read_pending & ~tail_valid;
   wire ram_write = accept & ~bypass;
   wire read_room = ~tail_valid & ~(head_valid & read_pending);
@@ -42,7 +42,7 @@ module nlss_candidate_fifo (
     .clk   (clk),
     .ce    (ram_write | ram_read),
     .we    (ram_write),
-    .addr  (ram_write ? write_pointer[7:0] : read_pointer[7:0]),
+    .addr  (ram_write ? write_pointer : read_pointer),
     .wdata (in_data),
     .rdata (ram_rdata)
   );
@@ -54,24 +54,58 @@ module nlss_candidate_fifo (
   wire        tail_fill = push & head_valid & ~out_ready;
   wire        tail_load = tail_fill | (tail_valid & out_ready);
 
-  // pointers
-  wire pointer_clk;
+  // pointers, each on its own gate so that the port decision only opens it
+  wire write_clk;
 
-  nlss_clock_gate u_pointer_gate (
+  nlss_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (ram_write | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    if (resetting)
+      write_pointer <= 8'd0;
+    else
+      write_pointer <= write_pointer + 8'd1;
+  end
+
+  wire read_clk;
+
+  nlss_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ram_read | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  wire [7:0] read_pointer_next = read_pointer + 8'd1;
+
+  always @(posedge read_clk) begin
+    if (resetting)
+      read_pointer <= 8'd0;
+    else
+      read_pointer <= read_pointer_next;
+  end
+
+  // the SRAM's empty flag, kept in a register so that the port decision starts from flops
+  wire empty_clk;
+
+  nlss_clock_gate u_empty_gate (
     .clk         (clk),
     .enable      (ram_write | ram_read | resetting),
     .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
+    .gated_clk   (empty_clk)
   );
 
-  always @(posedge pointer_clk) begin
-    if (resetting) begin
-      write_pointer <= 9'd0;
-      read_pointer <= 9'd0;
-    end else begin
-      write_pointer <= write_pointer + {8'd0, ram_write};
-      read_pointer <= read_pointer + {8'd0, ram_read};
-    end
+  always @(posedge empty_clk) begin
+    if (resetting)
+      ram_empty <= 1'b1;
+    else if (ram_write)
+      ram_empty <= 1'b0;
+    else
+      ram_empty <= read_pointer_next == write_pointer;
   end
 
   // read data arrives one cycle after the read

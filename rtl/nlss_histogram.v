@@ -28,6 +28,8 @@ module nlss_histogram (
   reg  [5:0]  issue_bin;
   reg  [9:0]  column;
   reg  [8:0]  row;
+  reg         column_last;
+  reg         row_last;
 
   // entries: count (fetch, increment), scan (fetch, clear), clear (write zero only)
   reg         issue_valid;
@@ -48,26 +50,37 @@ module nlss_histogram (
   reg  [17:0] modify_count;
   reg         modify_match1;
   reg         modify_match2;
+  reg         modify_match3;
   reg         written1_valid;
   reg  [5:0]  written1_address;
   reg  [17:0] written1_data;
+  reg         written2_valid;
+  reg  [5:0]  written2_address;
   reg  [17:0] written2_data;
+  reg  [17:0] written3_data;
   reg         sum_valid;
   reg         sum_scan;
   reg         sum_last;
   reg  [17:0] sum_count;
+  reg         carry_valid;
+  reg         carry_scan;
+  reg         carry_last;
   reg         test_valid;
   reg         test_scan;
   reg         test_last;
 
-  // 10 * C(b) - 7 * N, negative until the percentile bin
-  reg  [21:0] balance;
+  // 10 * C(b) - 7 * N, negative until the percentile bin, in two halves of eleven bits; the upper
+  // half takes its part of each step one cycle later, with the carries of the lower half
+  reg  [10:0] balance_low;
+  reg  [1:0]  balance_carry;
+  reg  [10:0] balance_high;
+  reg         high_step;
+  reg  [10:0] high_addend;
   reg  [5:0]  result;
-  reg  [15:0] inv_k2_value;
+  reg  [5:0]  selected_bin;
   wire [63:0] read_data;
 
   assign busy = busy_state;
-  assign inv_k2 = inv_k2_value;
 
   // bin of a sample
   reg  [5:0]  sample_bin;
@@ -85,12 +98,13 @@ module nlss_histogram (
   wire       sample = counting & grad_valid;
   wire [9:0] column_next = column + 10'd1;
   wire [8:0] row_next = row + 9'd1;
-  wire       row_end = column_next == load_width;
-  wire       last_sample = sample & row_end & (row_next == load_height);
+  wire       last_sample = sample & column_last & row_last;
   wire       issue_end = issuing & (issue_bin == 6'd59);
 
-  // a count lands two cycles after its fetch, so the two writes before it are forwarded
-  wire [17:0] source = modify_match1 ? written1_data : (modify_match2 ? written2_data : modify_count);
+  // a count is written from a register three cycles after its fetch, so the three writes before it
+  // are forwarded
+  wire [17:0] source = modify_match1 ? written1_data :
+                       (modify_match2 ? written2_data : (modify_match3 ? written3_data : modify_count));
   wire [17:0] increment = source + 18'd1;
   wire [17:0] write_value = modify_increment ? increment : 18'd0;
   wire        scan_sum = sum_valid & sum_scan;
@@ -101,9 +115,9 @@ module nlss_histogram (
     .read_enable  (issue_valid & issue_fetch),
     .read_addr    (issue_address),
     .read_data    (read_data),
-    .write_enable (modify_valid),
-    .write_addr   (modify_address),
-    .write_data   ({46'd0, write_value})
+    .write_enable (written1_valid),
+    .write_addr   (written1_address),
+    .write_data   ({46'd0, written1_data})
   );
 
   // control and pipeline
@@ -127,8 +141,11 @@ module nlss_histogram (
       access_valid <= 1'b0;
       modify_valid <= 1'b0;
       written1_valid <= 1'b0;
+      written2_valid <= 1'b0;
       sum_valid <= 1'b0;
+      carry_valid <= 1'b0;
       test_valid <= 1'b0;
+      high_step <= 1'b0;
     end else begin
       if (frame_load)
         busy_state <= 1'b1;
@@ -157,8 +174,11 @@ module nlss_histogram (
       access_valid <= issue_valid;
       modify_valid <= access_valid;
       written1_valid <= modify_valid;
+      written2_valid <= written1_valid;
       sum_valid <= modify_valid & ~modify_increment;
-      test_valid <= sum_valid;
+      carry_valid <= sum_valid;
+      test_valid <= carry_valid;
+      high_step <= sample | scan_sum;
     end
 
     issue_fetch <= sample | scan_mode;
@@ -177,17 +197,22 @@ module nlss_histogram (
     modify_address <= access_address;
     modify_match1 <= modify_valid & (modify_address == access_address);
     modify_match2 <= written1_valid & (written1_address == access_address);
+    modify_match3 <= written2_valid & (written2_address == access_address);
 
     written1_address <= modify_address;
     written1_data <= write_value;
+    written2_address <= written1_address;
     written2_data <= written1_data;
+    written3_data <= written2_data;
 
     sum_scan <= modify_fetch;
     sum_last <= modify_last;
     sum_count <= source;
 
-    test_scan <= sum_scan;
-    test_last <= sum_last;
+    carry_scan <= sum_scan;
+    carry_last <= sum_last;
+    test_scan <= carry_scan;
+    test_last <= carry_last;
   end
 
   // read data registered at the pins
@@ -214,15 +239,22 @@ module nlss_histogram (
     .gated_clk   (position_clk)
   );
 
+  // the last column and row are known a sample ahead
   always @(posedge position_clk) begin
-    if (frame_load | row_end)
+    if (frame_load) begin
       column <= 10'd0;
-    else
-      column <= column_next;
-    if (frame_load)
       row <= 9'd0;
-    else if (row_end)
+      column_last <= 1'b0;
+      row_last <= 1'b0;
+    end else if (column_last) begin
+      column <= 10'd0;
       row <= row_next;
+      column_last <= 1'b0;
+      row_last <= row + 9'd2 == load_height;
+    end else begin
+      column <= column_next;
+      column_last <= column + 10'd2 == load_width;
+    end
   end
 
   // percentile
@@ -235,13 +267,34 @@ module nlss_histogram (
     .gated_clk   (balance_clk)
   );
 
+  // lower half: minus 7 for a sample, plus 10 * count for a bin
   always @(posedge balance_clk) begin
+    if (frame_load) begin
+      balance_low <= 11'd0;
+      balance_carry <= 2'd0;
+    end else if (sample) begin
+      {balance_carry, balance_low} <= {2'd0, balance_low} + 13'h7f9;
+    end else begin
+      {balance_carry, balance_low} <= {2'd0, balance_low} + {2'd0, sum_count[7:0], 3'd0} + {2'd0, sum_count[9:0], 1'b0};
+    end
+    high_addend <= sample ? 11'h7ff : ({1'b0, sum_count[17:8]} + {3'd0, sum_count[17:10]});
+  end
+
+  wire high_clk;
+
+  nlss_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (frame_load | high_step | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  // upper half, a cycle behind
+  always @(posedge high_clk) begin
     if (frame_load)
-      balance <= 22'd0;
-    else if (sample)
-      balance <= balance - 22'd7;
+      balance_high <= 11'd0;
     else
-      balance <= balance + {1'b0, sum_count, 3'd0} + {3'd0, sum_count, 1'b0};
+      balance_high <= balance_high + high_addend + {9'd0, balance_carry};
   end
 
   // the percentile bin is the count of bins after which the balance is still negative
@@ -249,7 +302,7 @@ module nlss_histogram (
 
   nlss_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (frame_load | (test_valid & test_scan & balance[21]) | resetting),
+    .enable      (frame_load | (test_valid & test_scan & balance_high[10]) | resetting),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -309,20 +362,37 @@ module nlss_histogram (
     end
   endgenerate
 
-  // 65536 / k2 of the selected bin, from R / 2 = 2 * 65536 / (4 + m) and a shift
-  reg  [5:0]  selected_bin;
+  // the bin of the pass is taken at the load, and 65536 / k2 follows from it, from
+  // R / 2 = 2 * 65536 / (4 + m) and a shift
+  reg  [5:0]  load_bin;
   reg  [15:0] half_reciprocal;
-  reg  [15:0] inv_k2_next;
+  reg  [15:0] inv_k2_value;
 
   always @(*) begin
     case (load_camera)
-      3'd0: selected_bin = load_frame_start ? pending_bins[5:0] : active_bins[5:0];
-      3'd1: selected_bin = load_frame_start ? pending_bins[11:6] : active_bins[11:6];
-      3'd2: selected_bin = load_frame_start ? pending_bins[17:12] : active_bins[17:12];
-      3'd3: selected_bin = load_frame_start ? pending_bins[23:18] : active_bins[23:18];
-      3'd4: selected_bin = load_frame_start ? pending_bins[29:24] : active_bins[29:24];
-      default: selected_bin = load_frame_start ? pending_bins[35:30] : active_bins[35:30];
+      3'd0: load_bin = load_frame_start ? pending_bins[5:0] : active_bins[5:0];
+      3'd1: load_bin = load_frame_start ? pending_bins[11:6] : active_bins[11:6];
+      3'd2: load_bin = load_frame_start ? pending_bins[17:12] : active_bins[17:12];
+      3'd3: load_bin = load_frame_start ? pending_bins[23:18] : active_bins[23:18];
+      3'd4: load_bin = load_frame_start ? pending_bins[29:24] : active_bins[29:24];
+      default: load_bin = load_frame_start ? pending_bins[35:30] : active_bins[35:30];
     endcase
+  end
+
+  wire bin_clk;
+
+  nlss_clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (pass_load | resetting),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clk)
+  );
+
+  always @(posedge bin_clk) begin
+    if (resetting)
+      selected_bin <= 6'd40;
+    else
+      selected_bin <= load_bin;
   end
 
   always @(*) begin
@@ -333,29 +403,15 @@ module nlss_histogram (
       default: half_reciprocal = 16'd18724;
     endcase
     if (selected_bin[5:2] != 4'd0)
-      inv_k2_next = half_reciprocal >> selected_bin[5:2];
+      inv_k2_value = half_reciprocal >> selected_bin[5:2];
     else if (selected_bin[1:0] == 2'd3)
-      inv_k2_next = 16'd21845;
+      inv_k2_value = 16'd21845;
     else if (selected_bin[1:0] == 2'd2)
-      inv_k2_next = 16'd32768;
+      inv_k2_value = 16'd32768;
     else
-      inv_k2_next = 16'd65535;
+      inv_k2_value = 16'd65535;
   end
 
-  wire inv_k2_clk;
-
-  nlss_clock_gate u_inv_k2_gate (
-    .clk         (clk),
-    .enable      (pass_load | resetting),
-    .test_enable (scan_en),
-    .gated_clk   (inv_k2_clk)
-  );
-
-  always @(posedge inv_k2_clk) begin
-    if (resetting)
-      inv_k2_value <= 16'd32;
-    else
-      inv_k2_value <= inv_k2_next;
-  end
+  assign inv_k2 = inv_k2_value;
 
 endmodule
