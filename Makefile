@@ -10,9 +10,9 @@ RTL_nlss_diffusion ?= $(call design_files,nlss_diffusion)
 RTL_nlss_top ?= $(call design_files,nlss_top)
 BLACKBOXES_nlss_top := nlss_diffusion
 
-# the top places the partition by its placed abstract and times it through its slow-corner model
-BLOCK_LEFS_nlss_top := $(BUILD)/nlss_diffusion/6_place.lef
-BLOCK_LIBS_nlss_top := $(BUILD)/nlss_diffusion/6_place_slow.lib
+# the top places the partition by its routed abstract and times it through its slow-corner model
+BLOCK_LEFS_nlss_top := $(BUILD)/nlss_diffusion/final.lef
+BLOCK_LIBS_nlss_top := $(BUILD)/nlss_diffusion/final_slow.lib
 
 .PHONY: all synth place images FORCE
 .DELETE_ON_ERROR:
@@ -97,6 +97,99 @@ $(BUILD)/nlss_diffusion/6_place_$(1).lib: $(call hash,flow/lib/timing_model.tcl 
 endef
 $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
 
+# partition back end: clock tree, routing and finishing, repaired at the slow and fast corners, then the
+# stream, the views for the top and the sign-off run
+PARTITION := $(BUILD)/nlss_diffusion
+export FAST_STDCELL_LIBS := $(subst _SS_,_FF_,$(STDCELL_LIBS))
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+ROUTE_THREADS ?= 4
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+backend_inputs = $(call stage_inputs,nlss_diffusion) $(call hash,flow/lib/corners.tcl)
+
+.PHONY: cts-nlss_diffusion route-nlss_diffusion final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion \
+  signoff-nlss_diffusion
+cts-nlss_diffusion: $(PARTITION)/7_cts.odb
+route-nlss_diffusion: $(PARTITION)/8_route.odb
+final-nlss_diffusion: $(PARTITION)/final.odb
+gds-nlss_diffusion: $(PARTITION)/final.gds
+
+$(PARTITION)/7_cts.odb $(PARTITION)/7_cts.def &: $(backend_inputs) \
+    $(call hash,flow/lib/clock_tree.tcl flow/nlss_diffusion/clock.tcl $(LAYOUT_HOOKS) $(PARTITION)/6_place.odb)
+	@$(call stage,nlss_diffusion,clock_tree,6_place,7_cts)
+$(PARTITION)/8_route.odb $(PARTITION)/8_route.def &: THREADS := $(ROUTE_THREADS)
+$(PARTITION)/8_route.odb $(PARTITION)/8_route.def &: $(backend_inputs) $(call hash,flow/lib/route.tcl $(PARTITION)/7_cts.odb)
+	@$(call stage,nlss_diffusion,route,7_cts,8_route)
+$(PARTITION)/final.odb $(PARTITION)/final.def $(PARTITION)/final.v $(PARTITION)/final.lef $(PARTITION)/final.spef &: \
+    $(backend_inputs) $(call hash,flow/lib/finish.tcl $(PARTITION)/8_route.odb)
+	@$(call stage,nlss_diffusion,finish,8_route,final)
+
+# the kit's cells placed as instances of their own layouts; the line buffers have none and stay empty
+$(PARTITION)/final.gds: $(call hash,flow/lib/stream_gds.py $(PARTITION)/final.def)
+	@$(call timed,DEF=$(PARTITION)/final.def GDS_OUT=$@ TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
+	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" CELL_GDS="$(KIT_GDS)" EMPTY_CELLS="$(MACROS_nlss_diffusion)" \
+	  $(PYTHON) flow/lib/stream_gds.py > $(PARTITION)/logs/stream.log 2>&1,stream,nlss_diffusion)
+
+# timing views of the routed partition for the top, one corner a session, from the extracted wires
+views-final-nlss_diffusion: $(PARTITION)/final.lef $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)
+define final_view_rules
+$(PARTITION)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(PARTITION)/final.odb \
+    $(PARTITION)/final.spef $(PARTITION)/model.sdc tools/tools.mk)
+	@$$(call timed,DESIGN=nlss_diffusion CORNER=$(1) FLOW_DIR=flow SDC=$(PARTITION)/model.sdc STAGE_IN=$(PARTITION)/final.odb \
+	  SPEF=$(PARTITION)/final.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_diffusion)" \
+	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
+	  $$(call layout,flow/lib/block_model.tcl,$(PARTITION)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),nlss_diffusion)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call final_view_rules,$(corner))))
+
+# the whole sign-off of the partition from a clean checkout; outside the landing gate, since it takes about
+# 20 minutes and most of the machine's memory
+signoff-nlss_diffusion: $(PARTITION)/final.def $(PARTITION)/final.gds views-final-nlss_diffusion
+	signoff run signoff/nlss_diffusion.toml -j $(THREADS)
+
+# top back end: the tree against the partitions' clock pins and their insertion delay, routing, finishing
+# and the stream with the partitions' own layouts; repair at the fast corner reads the partition's fast view
+TOP := $(BUILD)/nlss_top
+FAST_BLOCK_LIBS_nlss_top := $(PARTITION)/final_fast.lib
+top_fast_libs = export FAST_MACRO_LIBS="$(call macro_libs,nlss_top) $(FAST_BLOCK_LIBS_nlss_top)";
+top_backend_inputs = $(call stage_inputs,nlss_top) $(call hash,flow/lib/corners.tcl $(FAST_BLOCK_LIBS_nlss_top))
+
+.PHONY: cts-nlss_top route-nlss_top final-nlss_top gds-nlss_top signoff-nlss_top
+cts-nlss_top: $(TOP)/7_cts.odb
+route-nlss_top: $(TOP)/8_route.odb
+final-nlss_top: $(TOP)/final.odb
+gds-nlss_top: $(TOP)/final.gds
+
+$(TOP)/7_cts.odb $(TOP)/7_cts.def &: $(top_backend_inputs) \
+    $(call hash,flow/lib/clock_tree.tcl flow/nlss_top/clock.tcl $(LAYOUT_HOOKS) $(TOP)/6_place.odb)
+	@$(top_fast_libs) $(call stage,nlss_top,clock_tree,6_place,7_cts)
+$(TOP)/8_route.odb $(TOP)/8_route.def &: THREADS := $(ROUTE_THREADS)
+$(TOP)/8_route.odb $(TOP)/8_route.def &: $(top_backend_inputs) $(call hash,flow/lib/route.tcl $(TOP)/7_cts.odb)
+	@$(top_fast_libs) $(call stage,nlss_top,route,7_cts,8_route)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.lef $(TOP)/final.spef &: \
+    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(TOP)/8_route.odb)
+	@$(top_fast_libs) $(call stage,nlss_top,finish,8_route,final)
+
+# the kit's cells as instances of their own layouts, the strip macros empty, then each partition as an
+# instance of the partition's own stream
+$(TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py $(TOP)/final.def $(PARTITION)/final.gds)
+	@$(call timed,DEF=$(TOP)/final.def GDS_OUT=$(TOP)/cells.gds TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
+	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" CELL_GDS="$(KIT_GDS)" \
+	  EMPTY_CELLS="$(MACROS_nlss_top) $(BLACKBOXES_nlss_top)" $(PYTHON) flow/lib/stream_gds.py > $(TOP)/logs/stream.log 2>&1 \
+	  && GDS_IN=$(TOP)/cells.gds GDS_OUT=$@ BLOCK_GDS="$(PARTITION)/final.gds" \
+	  $(PYTHON) flow/nlss_top/merge_gds.py >> $(TOP)/logs/stream.log 2>&1,stream,nlss_top)
+
+# the top's check of levels reads the partition's whole run on the same layout, so that run comes first;
+# a run that does not pass still leaves its report for the top to judge
+$(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)/final.gds \
+    $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)
+	signoff run signoff/nlss_diffusion.toml -j $(THREADS) || test -f $@
+
+# the whole sign-off of the top from a clean checkout; outside the landing gate, as the partition's
+signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
+    $(BUILD)/signoff/nlss_diffusion/report.json
+	signoff run signoff/nlss_top.toml -j $(THREADS)
+
 # feed points of the top's grid at the bump array, for the sign-off configuration
 .PHONY: bumps-nlss_top
 bumps-nlss_top: signoff/nlss_top.bumps.toml
@@ -160,11 +253,15 @@ early-nlss_top: $(BUILD)/nlss_top/6_place.def views-nlss_diffusion signoff/nlss_
 	signoff run signoff/nlss_top.toml --early $< -D partition=6_place
 
 # pictures of the placed levels, in eight colors to keep the files small
-images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png
+images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png
 doc/images/nlss_diffusion_placed.png: $(BUILD)/nlss_diffusion/6_place.def $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_diffusion/placed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
 	  $(call openroad_gui,scripts/layout_image.tcl) > $(BUILD)/nlss_diffusion/logs/image.log 2>&1
 	magick $(BUILD)/nlss_diffusion/placed.png -colors 8 -strip $@
+doc/images/nlss_diffusion_routed.png: $(PARTITION)/final.def $(call hash,scripts/routed_image.tcl)
+	DEF=$< IMAGE=$(CURDIR)/$(PARTITION)/routed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
+	  $(call openroad_gui,scripts/routed_image.tcl) > $(PARTITION)/logs/routed_image.log 2>&1
+	magick $(PARTITION)/routed.png -colors 8 -strip $@
 doc/images/nlss_top_placed.png: $(BUILD)/nlss_top/6_place.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_top/placed.png RESOLUTION=0.25 \
 	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
@@ -246,6 +343,85 @@ check-vt-$(1): $(NETLIST_$(1))
 	@$(PYTHON) scripts/check_vt.py --limit $(SLVT_LIMIT) $(NETLIST_$(1))
 endef
 $(foreach design,$(LAYOUT_DESIGNS),$(eval $(call vt_rules,$(design))))
+
+# power of the idle run and of a pass with two partitions bypassed, against the workload's, at the typical
+# corner as sign-off takes it. The bench runs on a copy of the judged netlists, first for its window and then
+# traced in it. Placed levels get wires estimated from placement; a later stage brings its extracted ones.
+POWER := $(BUILD)/power
+POWER_RUNS := workload idle bypass
+POWER_WINDOW_workload := pass
+POWER_WINDOW_idle := idle
+POWER_WINDOW_bypass := bypass
+POWER_FOLDER_workload ?= $(POWER)/workload
+POWER_FOLDER_idle ?= $(POWER)/idle
+POWER_FOLDER_bypass ?= $(POWER)/bypass
+IDLE_POWER_LIMIT ?= 0.15
+BYPASS_POWER_LIMIT ?= 0.60
+DISABLED_MACRO_MW := 0.05
+ACTIVITY_COVERAGE := 0.95
+BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('designs/nlss_top.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlss_top.json'))['bench']['files']))")
+POWER_LIBS = $(subst _SS_,_TT_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)
+POWER_INPUTS := $(POWER)/inputs
+ifeq ($(CHECK_STAGE),6_place)
+POWER_BASIS ?= estimate on the placed netlists, with wires estimated from placement and no clock tree, at the typical corner
+else
+POWER_SPEF_nlss_top ?= $(BUILD)/nlss_top/$(CHECK_STAGE).spef
+POWER_SPEF_nlss_diffusion ?= $(BUILD)/nlss_diffusion/$(CHECK_STAGE).spef
+POWER_BASIS ?= $(CHECK_STAGE) netlists with their extracted wires, at the typical corner
+endif
+
+# one consistent copy of the netlists and layouts, since a level may be rebuilt during the runs
+power_sources = $(foreach level,$(LAYOUT_DESIGNS),$(NETLIST_$(level)) $(BUILD)/$(level)/$(CHECK_STAGE).def $(POWER_SPEF_$(level)))
+$(POWER_INPUTS)/stamp: $(call hash,$(power_sources))
+	@mkdir -p $(@D)
+	@$(foreach level,$(LAYOUT_DESIGNS),cp $(NETLIST_$(level)) $(@D)/$(level).v && \
+	  cp $(BUILD)/$(level)/$(CHECK_STAGE).def $(@D)/$(level).def && \
+	  $(if $(POWER_SPEF_$(level)),cp $(POWER_SPEF_$(level)) $(@D)/$(level).spef,rm -f $(@D)/$(level).spef) &&) true
+	@touch $@
+
+# wires of the placed levels, where no extracted ones are given
+$(POWER_INPUTS)/%.estimated.spef: $(POWER_INPUTS)/stamp $(call hash,scripts/power_parasitics.tcl)
+	@LIBS="$(POWER_LIBS)" MACRO_LEFS="$(call macro_lefs,$*) $(if $(filter nlss_top,$*),$(BUILD)/nlss_diffusion/$(CHECK_STAGE).lef)" \
+	  DEF=$(POWER_INPUTS)/$*.def SPEF=$@ $(call openroad_batch,scripts/power_parasitics.tcl) > $(POWER)/wires_$*.log 2>&1
+power_spef = $(if $(POWER_SPEF_$(1)),$(POWER_INPUTS)/$(1).spef,$(POWER_INPUTS)/$(1).estimated.spef)
+POWER_WIRES = $(foreach level,$(LAYOUT_DESIGNS),$(call power_spef,$(level)))
+
+# the bench with the netlists, the kit's cell models and a harness that writes the window's activity, built
+# twice: plain, to find the window fast, and able to trace
+POWER_BENCH_SOURCES = $(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v $(MACRO_MODELS) $(BENCH_FILES) \
+  tests/power/nlss_power_harness.cpp
+power_bench_inputs = $(POWER_INPUTS)/stamp $(CHECKS)/cells/stamp \
+  $(call hash,$(BENCH_FILES) $(MACRO_MODELS) tests/power/nlss_power_harness.cpp tools/activity_trace.vlt tools/tools.mk)
+$(POWER)/plain/Vnlss_tb: $(power_bench_inputs)
+	@( $(call timed,$(call netlist_sim_build,nlss_tb,$(POWER_BENCH_SOURCES),$(netlist_cell_models),$(@D)) \
+	  > $(POWER)/plain.log 2>&1,build_plain,power) ) || { echo "FAIL power: no bench, see $(POWER)/plain.log"; exit 1; }
+$(POWER)/traced/Vnlss_tb: $(power_bench_inputs)
+	@( $(call timed,$(call netlist_sim_build,nlss_tb,$(POWER_BENCH_SOURCES),$(netlist_cell_models),$(@D),$(activity_trace_options)) \
+	  > $(POWER)/traced.log 2>&1,build_traced,power) ) || { echo "FAIL power: no bench, see $(POWER)/traced.log"; exit 1; }
+
+# each run's activity in its window, and its power
+power_plusargs = +test=$* +period_ns=$(BENCH_PERIOD_NS)
+.PRECIOUS: $(POWER)/%/activity.txt
+$(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call hash,scripts/power_window.sh scripts/power_activity.py)
+	@mkdir -p $(@D)
+	@( $(call timed,BENCH_RUN="$(call netlist_sim,nlss_tb,$(POWER)/plain,$(power_plusargs))" \
+	  TRACED_RUN="$(call netlist_sim,nlss_tb,$(POWER)/traced,$(power_plusargs))" \
+	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,power) ) \
+	  || { grep '^FAIL' $(@D)/window.log || echo "FAIL power $*: see $(@D)/window.log"; exit 1; }
+$(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl constraints/nlss_top.func.sdc)
+	@( $(call timed,LIBS="$(POWER_LIBS)" NETLISTS="$(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v" TOP=nlss_top \
+	  SDC=constraints/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
+	  SPEF_TOP=$(call power_spef,nlss_top) SPEF_PARTITION=$(call power_spef,nlss_diffusion) ACTIVITY=$< RESULT=$@ \
+	  $(call sta_batch,scripts/power_report.tcl) > $(@D)/power.log 2>&1,power_$*,power) ) \
+	  || { echo "FAIL power $*: no power report, see $(@D)/power.log"; exit 1; }
+
+.PHONY: check-power
+check-power: $(foreach run,$(POWER_RUNS),$(POWER_FOLDER_$(run))/power.txt)
+	@$(PYTHON) scripts/check_power.py --workload $(POWER_FOLDER_workload) --idle $(POWER_FOLDER_idle) \
+	  --bypass $(POWER_FOLDER_bypass) --bypass-case tests/cases/bypass --limits signoff/nlss_top.limits.toml \
+	  --disabled-mw $(DISABLED_MACRO_MW) --idle-limit $(IDLE_POWER_LIMIT) --bypass-limit $(BYPASS_POWER_LIMIT) \
+	  --coverage $(ACTIVITY_COVERAGE) --netlists "$(NETLIST_nlss_top) $(NETLIST_nlss_diffusion)" --basis "$(POWER_BASIS)"
 
 # the landing gate: function checks of sign-off, both levels placed, the own checks and the early runs
 .PHONY: ci

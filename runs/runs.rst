@@ -3,8 +3,11 @@ Runs
 
 One row for each layout run that decided something. Timing is at SS with
 5% derates, 25 ps setup and 8 ps hold uncertainty, ideal clocks and
-placement parasitics. Area is the placed design area over the core,
-macros included. The commit is the one whose files made the run.
+placement parasitics, up to detailed placement. Clock tree rows have
+propagated clocks and placement parasitics, and routed rows give sign-off's
+figures: setup at SS and hold at FF on extracted wires. Area is the placed
+design area over the core, macros included. The commit is the one whose
+files made the run.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +89,64 @@ macros included. The commit is the one whose files made the run.
      - not routed
      - 58,184 um2, 74%
      -
+   * - c1
+     - 76e7c1d
+     - ``nlss_diffusion``
+     - clock tree trial, LVT buffers, no repair
+     - -29.0
+     - not recorded
+     - not repaired
+     - not routed
+     - not routed
+     - 7,047 um2, 56%
+     - `Partition: clock tree`_
+   * - c2
+     - 76e7c1d
+     - ``nlss_diffusion``
+     - clock tree and repair, line buffers on the gates' trunk nets
+     - +27.7
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 7,246 um2, 58%
+     - `Partition: clock tree`_
+   * - r1
+     - 4a488c6
+     - ``nlss_diffusion``
+     - GDS, whole sign-off (FAIL)
+     - +24.4
+     - 0
+     - +9.2
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 7,191 um2, 57%
+     - `Partition: routed and signed off`_
+   * - r2
+     - 2224e06
+     - ``nlss_diffusion``
+     - GDS, whole sign-off (FAIL)
+     - +24.4
+     - 0
+     - +9.2
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 7,191 um2, 57%
+     - `Partition: routed and signed off`_
+   * - r3
+     - da2e7fb
+     - ``nlss_diffusion``
+     - GDS, whole sign-off (PASS)
+     - +24.4
+     - 0
+     - +9.2
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 7,191 um2, 57%
+     - `Partition: routed and signed off`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
 .. include:: nlss_top_first_placement.rst
+.. include:: nlss_diffusion_clock_tree.rst
+.. include:: nlss_diffusion_first_signoff.rst

@@ -54,6 +54,12 @@ model = ["tb/models/fakeram7_256x34.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# the partition counts each row by cfg_width, so the row end that the stream carries is not read
+[[allow]]
+what = "unread_input"
+names = ["in_last"]
+reason = "the partition takes exactly cfg_width times cfg_height beats and ends each row by its own column count (interface specification, section Partition ports); in_last comes with the stream from the router and carries nothing that the partition needs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/lib/corners.tcl
+read_db $::env(STAGE_IN)
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/timing.tcl
+
+# a quarter of each layer kept back, as the platform does, unless the level's setup gives its own shares
+# (layer and share, in pairs); a global route that overflows stops the stage with its report, before any
+# detailed routing
+if {![info exists route_reserve]} {
+  set route_reserve {* 0.25}
+}
+foreach {layer share} $route_reserve {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -verbose -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+
+# repair on the global routes, then route again where cells moved
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+# rows filled before the detailed route, so that the wires keep clear of the decaps' own metal, with the
+# largest cells first to keep the count of instances low
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+global_route -verbose -congestion_report_file $::env(REPORTS)/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+set markers 0
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  incr markers [llength [$category getAllMarkers]]
+}
+puts "route: $markers markers"
+if {$markers > 0} {
+  utl::error FLW 5 "$markers router markers left, see $::env(REPORTS)/route_drc.rpt"
+}
+source $::env(FLOW_DIR)/lib/save.tcl
+
+# timing on the extracted wires, after saving, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,21 @@
+name,figure,value
+nlss_diffusion,bench_bypass_from_ns,114.996
+nlss_diffusion,bench_bypass_to_ns,1011.88
+nlss_diffusion,bench_cycles,204897
+nlss_diffusion,bench_idle_from_ns,50.616
+nlss_diffusion,bench_idle_to_ns,17814.2
+nlss_diffusion,bench_pass_cycles,204897
+nlss_diffusion,bench_pass_from_ns,100.788
+nlss_diffusion,bench_pass_to_ns,182048
+nlss_diffusion,cell_area_um2,2932.05
+nlss_diffusion,core_area_um2,12546.7
+nlss_diffusion,die_area_um2,13064.7
+nlss_diffusion,excepted_endpoints,0
+nlss_diffusion,exceptions,2
+nlss_diffusion,hold_slack_ns,0.009176
+nlss_diffusion,period_ns,0.8889
+nlss_diffusion,power_mw,51.2805
+nlss_diffusion,setup_slack_ns,0.024418
+nlss_diffusion,synth_cells,15853
+nlss_diffusion,timed_endpoints,17510
+nlss_diffusion,wire_length_um,102952
