@@ -284,11 +284,14 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 RVT_MODELS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
 RTL_CELL_MODELS := $(filter $(CELL_MODELS)/asap7sc7p5t_SEQ_%,$(RVT_MODELS))
 netlist_cell_models = $(RVT_MODELS) $(wildcard $(CHECKS)/cells/*.v) $(CELL_MODELS)/empty.v
-$(CHECKS)/cells/stamp: $(RVT_MODELS)
+$(CHECKS)/cells/stamp: $(RVT_MODELS) $(CELL_MODELS)/empty.v
 	@mkdir -p $(@D)
 	@for model in $(RVT_MODELS); do for threshold in L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $$model > $(@D)/$$(basename $$model | sed "s/_RVT_/_$${threshold}VT_/"); \
 	done; done
+	@for threshold in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$threshold/g" $(CELL_MODELS)/empty.v > $(@D)/empty_$$threshold.v; \
+	done
 	@touch $@
 
 # the line that a run printed, or a failure where it printed none or failed after it: $(call verdict,COMMAND,LOG,NAME)

@@ -425,6 +425,13 @@ router hops and boundary registers on their handshake, the partition's
 window and read registers on the pixel advance, and configuration registers
 on pass load.
 
+The partition's tree is built of SLVT buffers. Its clock gates are sized
+and copied so that each copy drives its share of registers with no buffer
+behind it. The six line buffers are clocked two buffers below the ``clk``
+pin, about 50 ps ahead of the registers that write them, which keeps the
+hold repair at their pins small. The routed partition has 146.9 ps of mean
+insertion delay at SS with the top's pin driver, and 21.7 ps of skew.
+
 Floorplan
 ---------
 
