@@ -91,6 +91,11 @@ The route stage's marker check was seen to fail on a route cut off after
 SLVT cells' layouts. Not checked: DRC on the 117 windows that the deck left
 out; the line buffers, which are black boxes with a typical view only, so
 their paths and power are estimates; 555 of 12,557 compare points of the rtl
-check, which rest on random cycles; flat timing with the top. The own scan
-check passes on the routed netlist only without its fill and tap cells,
-since its cell models lack the LVT and SLVT fillers and decaps.
+check, which rest on random cycles; flat timing with the top.
+
+Run r4 repeated the whole run on the committed files (482d1f3), with the
+same verdict and figures. Its mutant check left seven survivors in the
+partition's control (the row-end condition of the top-row flag, the
+between-pass drop of beats without ``in_user``, and reset terms of clock-gate
+enables among them), which still need better tests or a proof. The own scan
+check now also passes on the routed netlist with its fill and tap cells.

@@ -144,6 +144,17 @@ files made the run.
      - 0, DRC 0 beyond stock
      - 7,191 um2, 57%
      - `Partition: routed and signed off`_
+   * - r4
+     - 482d1f3
+     - ``nlss_diffusion``
+     - GDS, whole sign-off (PASS)
+     - +24.4
+     - 0
+     - +9.2
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 7,191 um2, 57%
+     - `Partition: routed and signed off`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
