@@ -1,6 +1,6 @@
 name,figure,value
-nlss_diffusion,bench_bypass_from_ns,114.996
-nlss_diffusion,bench_bypass_to_ns,1011.88
+nlss_diffusion,bench_bypass_from_ns,129.204
+nlss_diffusion,bench_bypass_to_ns,1026.08
 nlss_diffusion,bench_cycles,204897
 nlss_diffusion,bench_idle_from_ns,50.616
 nlss_diffusion,bench_idle_to_ns,17814.2
