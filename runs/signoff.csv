@@ -2,8 +2,8 @@ name,figure,value
 nlss_diffusion,bench_bypass_from_ns,129.204
 nlss_diffusion,bench_bypass_to_ns,1026.08
 nlss_diffusion,bench_cycles,204897
-nlss_diffusion,bench_idle_from_ns,50.616
-nlss_diffusion,bench_idle_to_ns,17814.2
+nlss_diffusion,bench_idle_from_ns,210.456
+nlss_diffusion,bench_idle_to_ns,17974
 nlss_diffusion,bench_pass_cycles,204897
 nlss_diffusion,bench_pass_from_ns,100.788
 nlss_diffusion,bench_pass_to_ns,182048
