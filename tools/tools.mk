@@ -68,3 +68,16 @@ four_state_sim = poppy sim --threads $(THREADS) --build-threads $(THREADS) --cac
 
 # a netlist with the kit's cell models, their specify blocks left out, since the run has no delays
 four_state_netlist_sim = $(call four_state_sim,$(1),$(2),$(3),$(4)) -nospecify
+
+# a two-state netlist bench with its own C++ harness: $(call netlist_sim_build,TOP,SOURCES,CELL_MODELS,FOLDER,OPTIONS),
+# then $(call netlist_sim,TOP,FOLDER,PLUSARGS)
+netlist_sim_build = rm -rf $(4) && poppy verilate --cc --exe --build -j $(THREADS) --threads 1 --timing \
+  --timescale 1ns/1ps -Wno-fatal --top-module $(1) --prefix V$(1) -Mdir $(4) $(5) $(2) $(addprefix -v ,$(3))
+netlist_sim = $(2)/V$(1) +verilator+rand+reset+2 +verilator+seed+1 $(3)
+
+# options of a bench that can write the activity of the nets of each level as SAIF; the kit's cell models
+# stay out of the trace. Such a bench runs about five times slower even untraced.
+activity_trace_options = --trace-saif --trace-underscore tools/activity_trace.vlt
+
+# power and timing in OpenSTA alone, which needs no layout database
+sta_batch = sta -threads $(THREADS) -no_splash -exit $(1)
