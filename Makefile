@@ -10,8 +10,8 @@ RTL_nlss_diffusion ?= $(call design_files,nlss_diffusion)
 RTL_nlss_top ?= $(call design_files,nlss_top)
 BLACKBOXES_nlss_top := nlss_diffusion
 
-# the top places the partition by its routed abstract and times it through its slow-corner model
-BLOCK_LEFS_nlss_top := $(BUILD)/nlss_diffusion/final.lef
+# the top places the partition by an abstract of its routed layout and times it through its slow-corner model
+BLOCK_LEFS_nlss_top := $(BUILD)/nlss_top/nlss_diffusion.lef
 BLOCK_LIBS_nlss_top := $(BUILD)/nlss_diffusion/final_slow.lib
 
 .PHONY: all synth place images FORCE
@@ -155,6 +155,15 @@ top_fast_libs = export FAST_MACRO_LIBS="$(call macro_libs,nlss_top) $(FAST_BLOCK
 top_backend_inputs = $(call stage_inputs,nlss_top) $(call hash,flow/lib/corners.tcl $(FAST_BLOCK_LIBS_nlss_top))
 
 .PHONY: cts-nlss_top route-nlss_top final-nlss_top gds-nlss_top signoff-nlss_top
+
+# the partition's abstract for the top, with its wires exact along the pin row and each pin's own wire there
+# taken into the pin
+$(TOP)/nlss_diffusion.lef: $(call hash,flow/nlss_top/abstract.tcl flow/nlss_top/abstract_pins.py $(LAYOUT_HOOKS) \
+    $(PARTITION)/final.odb tools/tools.mk)
+	@mkdir -p $(TOP)/logs
+	@STAGE_IN=$(PARTITION)/final.odb LEF_OUT=$(TOP)/nlss_diffusion.written.lef \
+	  $(call layout,flow/nlss_top/abstract.tcl,$(TOP)/logs/abstract.log) > /dev/null
+	@$(PYTHON) flow/nlss_top/abstract_pins.py $(TOP)/nlss_diffusion.written.lef $@ >> $(TOP)/logs/abstract.log
 cts-nlss_top: $(TOP)/7_cts.odb
 route-nlss_top: $(TOP)/8_route.odb
 final-nlss_top: $(TOP)/final.odb
@@ -244,16 +253,17 @@ check-gating-nlss_top: $(BUILD)/nlss_top/1_synth.v $(BUILD)/nlss_diffusion/6_pla
 	$(call check_env,nlss_top,netlist,,$(BUILD)/nlss_top/1_synth.v,$(BUILD)/nlss_diffusion/6_place.lef) \
 	  $(call openroad_batch,scripts/check_floorplan.tcl)
 
-# sign-off's early checks: constraints and taps on each placed level, the top with the placed partition's views
+# sign-off's early checks: constraints and taps on each placed level, the top with the routed partition's views
 .PHONY: early early-nlss_diffusion early-nlss_top
 early: early-nlss_diffusion early-nlss_top
 early-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.def
 	signoff run signoff/nlss_diffusion.toml --early $<
-early-nlss_top: $(BUILD)/nlss_top/6_place.def views-nlss_diffusion signoff/nlss_top.bumps.toml
-	signoff run signoff/nlss_top.toml --early $< -D partition=6_place
+early-nlss_top: $(BUILD)/nlss_top/6_place.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml
+	signoff run signoff/nlss_top.toml --early $<
 
 # pictures of the placed levels, in eight colors to keep the files small
-images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png
+images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png \
+  doc/images/nlss_top_routed.png
 doc/images/nlss_diffusion_placed.png: $(BUILD)/nlss_diffusion/6_place.def $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_diffusion/placed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
 	  $(call openroad_gui,scripts/layout_image.tcl) > $(BUILD)/nlss_diffusion/logs/image.log 2>&1
@@ -262,6 +272,10 @@ doc/images/nlss_diffusion_routed.png: $(PARTITION)/final.def $(call hash,scripts
 	DEF=$< IMAGE=$(CURDIR)/$(PARTITION)/routed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
 	  $(call openroad_gui,scripts/routed_image.tcl) > $(PARTITION)/logs/routed_image.log 2>&1
 	magick $(PARTITION)/routed.png -colors 8 -strip $@
+doc/images/nlss_top_routed.png: $(TOP)/final.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/routed_image.tcl)
+	DEF=$< IMAGE=$(CURDIR)/$(TOP)/routed.png RESOLUTION=0.5 MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
+	  $(call openroad_gui,scripts/routed_image.tcl) > $(TOP)/logs/routed_image.log 2>&1
+	magick $(TOP)/routed.png -colors 8 -strip $@
 doc/images/nlss_top_placed.png: $(BUILD)/nlss_top/6_place.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_top/placed.png RESOLUTION=0.25 \
 	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
@@ -381,6 +395,8 @@ $(POWER_INPUTS)/stamp: $(call hash,$(power_sources))
 	@$(foreach level,$(LAYOUT_DESIGNS),cp $(NETLIST_$(level)) $(@D)/$(level).v && \
 	  cp $(BUILD)/$(level)/$(CHECK_STAGE).def $(@D)/$(level).def && \
 	  $(if $(POWER_SPEF_$(level)),cp $(POWER_SPEF_$(level)) $(@D)/$(level).spef,rm -f $(@D)/$(level).spef) &&) true
+	@$(foreach level,$(LAYOUT_DESIGNS),echo "$(NETLIST_$(level)) sha256 $$(sha256sum < $(@D)/$(level).v | cut -c1-12)";) \
+	  > $(@D)/netlists.txt
 	@touch $@
 
 # wires of the placed levels, where no extracted ones are given
@@ -424,7 +440,7 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_FOLDER_$(run))/power.txt)
 	@$(PYTHON) scripts/check_power.py --workload $(POWER_FOLDER_workload) --idle $(POWER_FOLDER_idle) \
 	  --bypass $(POWER_FOLDER_bypass) --bypass-case tests/cases/bypass --limits signoff/nlss_top.limits.toml \
 	  --disabled-mw $(DISABLED_MACRO_MW) --idle-limit $(IDLE_POWER_LIMIT) --bypass-limit $(BYPASS_POWER_LIMIT) \
-	  --coverage $(ACTIVITY_COVERAGE) --netlists "$(NETLIST_nlss_top) $(NETLIST_nlss_diffusion)" --basis "$(POWER_BASIS)"
+	  --coverage $(ACTIVITY_COVERAGE) --netlists $(POWER_INPUTS)/netlists.txt --basis "$(POWER_BASIS)"
 
 # the landing gate: function checks of sign-off, both levels placed, the own checks and the early runs
 .PHONY: ci

@@ -9,9 +9,27 @@ proc read_sdc_strictly {file} {
   }
 }
 
-# every endpoint timed, every register clocked
+# every endpoint timed, every register clocked. An input that drives nothing is no endpoint, but the layout
+# tool lists it as an unconstrained one once its delay counts from a reference pin and a path delay starts at
+# another port (the top's reset inputs), so such inputs are left out of the count.
 proc check_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]
+  set report [utl::teeStringEnd]
+  if {$clean} return
+  set faults 0
+  set kind ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> kind]} continue
+    if {![regexp {^ +(.+)$} $line -> name]} continue
+    set net [get_nets -quiet $name]
+    if {[string match "unconstrained endpoint*" $kind] && [llength [get_ports -quiet $name]] && [llength $net] &&
+        [get_property [get_ports $name] direction] eq "input" && [llength [get_pins -quiet -of_objects $net]] == 0} {
+      continue
+    }
+    incr faults
+  }
+  if {$faults > 0 || $kind eq ""} {
     utl::error FLW 2 "unconstrained endpoints, unclocked registers or loops"
   }
 }

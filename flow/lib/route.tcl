@@ -19,7 +19,23 @@ global_route -verbose -congestion_report_file $::env(REPORTS)/route_congestion.r
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+
+# a level may keep a share of the slew limit in hand (percent), and may name the ports that its
+# constraints hold constant, such as a scan enable, with their values: the timer gives the nets behind
+# such a port no slew, so the repair lifts the constant while it runs
+if {![info exists slew_margin]} {
+  set slew_margin 0
+}
+if {![info exists repair_case]} {
+  set repair_case {}
+}
+dict for {port value} $repair_case {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $slew_margin
+dict for {port value} $repair_case {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement

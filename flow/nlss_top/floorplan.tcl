@@ -134,4 +134,16 @@ foreach x [lrange $partition_x 1 end] {
   incr hop
 }
 
+# the partitions keep M2 to M6 to themselves: the top's M5 and M6 straps and its signals stay off them, so
+# that only the M7 straps reach down to their M6 pins. The routed partition's abstract has gaps between its
+# own wires, where the grid would otherwise lay straps and the router wires. A row's height along the south
+# edge stays open for the pins.
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + round($row_height * $dbu)}] [$box xMax] [$box yMax]
+  }
+}
+
 source $::env(FLOW_DIR)/nlss_top/power.tcl

@@ -30,10 +30,20 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5}
 set strap_m7 {-width 0.544 -spacing 2.116 -pitch 5.32 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 3.4 -pitch 10.0}
-set strap_m9 {-width 1.6 -spacing 3.4 -pitch 10.0}
+set strap_m8 {-width 1.5 -spacing 1.0 -pitch 5.0}
+set strap_m9 {-width 1.5 -spacing 1.0 -pitch 5.0}
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# routing: the strip's wires from west to east cross the line buffers on M6 alone and crowd under the
+# partitions' pin rows and at the line buffers' pin edges; the global route keeps a twentieth of each layer
+# back, not the platform's quarter, and the detailed route closes there with room to spare
+set route_reserve {* 0.05}
+
+# the functional constraints hold scan_en at 0, so its buffer tree is repaired with that lifted, and with a
+# tenth of the slew limit in hand for sign-off's own extraction
+set repair_case {scan_en 0}
+set slew_margin 10
 
 # placement, with setup repair before the clock tree
 set place_density 0.50

@@ -9,54 +9,65 @@ diffusion partition, `nlss_diffusion`, hardened once and placed four times.
 
 ![placed top](doc/images/nlss_top_placed.png)
 
-The design is **not signed off**. Both levels are placed at 888.9 ps; the
-clock trees, routing, GDS and the sign-off runs of both levels are still open.
+The design is **not signed off**. The partition passes its whole sign-off
+run; the top is routed and streamed, and its whole sign-off run and several
+own scripts are still open (see Status).
 
 ## Targets and results
 
-Figures are from commit 71bed19 unless a row names another. Layout timing is
-at SS with 5% derates and 25 ps setup uncertainty, with ideal clocks after
-detailed placement (runs p3 and t3 of the run table in `runs/runs.rst`).
+Each row names the run that gave its figure; runs are listed with their
+commits in `runs/runs.rst`. Sign-off figures are setup at SS and hold at FF
+on extracted wires; placement figures have ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 888.9 ps | partition WNS +9.5 ps, top WNS +32.1 ps, TNS 0 (placed) | p3, t3 |
-| hold | 8 ps uncertainty | partition +7.2 ps, top +20.5 ps (placed) | p3, t3 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r4 (482d1f3) |
+| clock, partition | 888.9 ps | setup +24.4 ps, hold +9.2 ps, TNS 0 | r4 |
+| clock, top | 888.9 ps | setup +69.5 ps, hold +6.5 ps (partial sign-off run) | top back end, see `runs/` |
+| skew in the core domain | 100 ps | partition 21.7 ps, top 31.4 ps by level; flat across both levels not measured | r4; top partial run |
+| partition insertion delay | about 150 ps | 146.9 ps at SS | r4 |
 | pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | bench `workload` |
 | partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
 | starting utilization | 53% per partition | 53.0% at the floorplan | p3 |
 | channels | at most 12 um | 10.26 um | t3 |
+| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | partition 0.26%, top 1.74% at measured power; combined not measured | r4; top partial run |
+| idle power | at most 15% of full-load cell power | 0.88% (estimate, placed netlists) | `make check-power` at 46c8afd |
+| bypass power | at most 60% of full load | 43.4% (estimate, placed netlists) | `make check-power` at 46c8afd |
+| idle macros | none enabled in idle and bypass runs | bypass: none; idle: see Status | `make check-power` |
 | gated flops | at least 95% | partition 99.98%, top 98.0% | `make check-floorplan` |
-| SLVT share | at most 35% | partition 12.9%, top 8.6% | `make check-vt` |
-| cells | about 25,000 a partition, 17,000 top | 16,764 and 13,438 placed (see below) | p3, t3 |
-| skew in the core domain | 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 3% at 1.25 x heaviest load | not measured | |
-| idle power | at most 15% of full load | not measured | |
-| bypass power | at most 60% of full load | not measured | |
-| idle macros | none enabled in idle and bypass runs | RTL assertions hold in every bench run | bench |
-| port budgets | 400 / 350 / 900 ps | in the constraints; early sign-off passes | `make early` |
+| SLVT share | at most 35% | partition 11.9%, top 8.6% | r4; `make check-vt` |
+| cells | about 25,000 a partition, 17,000 top | 17,696 and about 14,650 placed (see below) | r4; top |
+| port budgets | 400 / 350 / 900 ps | met in the partition's sign-off; top in its runs | r4 |
 
-The partition came out at about 16,800 placed cells against the planned
-25,000, and the top at about 13,400 against 17,000, with every unit at full
+The partition came out at about 17,700 placed cells against the planned
+25,000, and the top at about 14,650 against 17,000, with every unit at full
 size and one pixel per cycle (`CYCLES_PER_PIXEL` is 1). The specification
 records the sizes; nothing was padded or cut.
 
 ## Status
 
 Closed: specification, interface and integration notes, design review, the
-reference model and its test cases, the full RTL, the testbench (twelve
-runs, all passing), constraints for both modes, the flow through detailed
-placement on both levels, the floorplan, scan, threshold and four-state
-checks, and the early sign-off runs.
+reference model and its cases, the full RTL, the testbench (twelve runs,
+all passing, mutants passing both bars), constraints for both modes, both
+levels placed at 888.9 ps, the partition routed to GDS with its views and a
+passing sign-off run, the top clock tree, routing and GDS, and the own
+floorplan, scan, threshold, four-state and power checks.
 
 Open:
 
-- clock trees, routing, GDS, hand-off views and the whole sign-off run of
-  both levels
-- the own scripts for flat timing, skew, IR and power ratios
-- coverage and mutants in the landing gate
-- the four-state reset check fails on the top: `s_axil_rresp[1]`,
-  `m_axis_tlast` and `m_axis_tuser` are unknown after reset
+- the top's whole sign-off run, with its pending items in `signoff/pending`
+- flat timing and skew across both levels, and the combined IR drop of top
+  and partition
+- the idle-macro rule: the power check at 46c8afd saw the histogram's
+  register file written in its post-reset clear at the start of the idle
+  window; the window now opens after the clear, and the check has not been
+  rerun
+- coverage in the landing gate, and the RTL freeze
+- mutant survivors that no input within the specification can reach: the
+  partition's drop of beats without `in_user` (the router never sends one),
+  the top-row zeroing in the update (the line buffers already copy row 0),
+  the 8-cycle gate hold after reset, reset terms of datapath gate enables,
+  and a gradient clamp bit that changes no value
 
 ## Use
 
