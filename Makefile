@@ -194,10 +194,11 @@ $(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)
     $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)
 	signoff run signoff/nlss_diffusion.toml -j $(THREADS) || test -f $@
 
-# the whole sign-off of the top from a clean checkout; outside the landing gate, as the partition's
+# the whole sign-off of the top from a clean checkout; outside the landing gate, as the partition's.
+# SIGNOFF_FLAGS=--record renews the top's figures in the run table
 signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
     $(BUILD)/signoff/nlss_diffusion/report.json
-	signoff run signoff/nlss_top.toml -j $(THREADS)
+	signoff run signoff/nlss_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # feed points of the top's grid at the bump array, for the sign-off configuration
 .PHONY: bumps-nlss_top

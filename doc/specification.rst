@@ -432,6 +432,21 @@ pin, about 50 ps ahead of the registers that write them, which keeps the
 hold repair at their pins small. The routed partition has 146.9 ps of mean
 insertion delay at SS with the top's pin driver, and 21.7 ps of skew.
 
+The top's tree is built through the root gates of the partitions, the
+histogram and the detector and through the router's enable gates, of SLVT
+buffers from BUFx8 up, with the gates sized and copied as in the partition.
+The partitions' ``clk`` pins count with the insertion delay of their views,
+so each is clocked about 145 ps ahead of the top's registers. The strip's
+SRAMs and the register file leave the clock while the tree is built and are
+then hung, through a buffer of their own, on a net of their own gate's branch
+(or of the ungated tree, for the candidate FIFO), 40 to 75 ps ahead of the
+registers. The ``reg_clk`` tree waits for the ``clk`` tree behind a chain of
+delay cells at its root. Delay cells slow down more from FF to SS than a tree
+with long wires, so the chain is set to leave the least gap at either
+corner. The routed top has 335 ps of mean insertion delay at SS and 31 ps of
+skew at its registers, ``reg_clk`` 33 ps behind ``clk`` at SS and 3 ps at FF,
+and its port registers within 15 ps of the mean.
+
 Floorplan
 ---------
 
@@ -547,18 +562,28 @@ clock logic at the west end, and the output stage under ``u_diffusion3``.
 The top's signals route on M2 to M7, clocks on M4 to M7. The grid has the
 partition's M1 and M2 rails and M5 and M6 straps in the strip, M7 straps of
 0.544 um at a 5.32 um pitch over the whole block, which join the partitions'
-M6 pins, and an M8/M9 mesh of 1.6 um straps at a 10 um pitch with VDD and VSS
-5 um apart. Via arrays from M6 to M7 have a cut pitch of 0.078 um and from M8
+M6 pins, and an M8/M9 mesh of 1.5 um straps at a 5 um pitch with VDD and VSS
+2.5 um apart. Via arrays from M6 to M7 have a cut pitch of 0.078 um and from M8
 to M9 of 0.114 um. Over each strip macro M5 straps join its M4 supply pins
 and end 1.5 um short of its signal-pin edge.
 
 The block is fed by a bump array at a 50 um pitch over the die, at x = 25 +
 50i and y = 25 + 50j, with VDD where i + j is even and VSS elsewhere: 32 bumps
-on this die. The M9 straps of each supply repeat every 10 um, 2.5 um off the
-bump columns, so that a 16 um pad covers two straps of its own supply, and
-the sign-off configuration takes three feed points on each of them. The flow's own analysis, with the
-partitions as loads of 40 mW each and default activity, estimates a static
-drop of 1.7% on VDD and 1.8% on VSS against the top's share of 1.8%.
+on this die. The M9 straps of each supply repeat every 5 um, 2.5 um off the
+bump columns, so that a 16 um pad covers three or four straps of its own
+supply, and the sign-off configuration takes three feed points on each of
+them. With the straps of the first plan (1.6 um at a 10 um pitch) the
+routed top dropped 2.6% at the workload's power, each partition counting
+with the 51 mW of its own run; the denser mesh drops 1.74% against the top's
+share of 1.8%.
+
+The partitions keep M2 to M6 to themselves. Routing blockages over each
+partition, all but the row along its pin edge, keep the top's M5 and M6
+straps and its signals off them, so that only the M7 straps reach down to
+their M6 pins and the top crosses them on M7 alone. The top is laid out with
+an abstract of the routed partition whose shapes are exact within 1 um of its
+edges and whose layers are closed further in, and in which each pin includes
+the partition's own wire at that pin.
 
 Partition port budgets
 ----------------------
