@@ -161,3 +161,4 @@ files made the run.
 .. include:: nlss_top_first_placement.rst
 .. include:: nlss_diffusion_clock_tree.rst
 .. include:: nlss_diffusion_first_signoff.rst
+.. include:: nlss_top_back_end.rst
