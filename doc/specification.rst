@@ -439,13 +439,13 @@ The partitions' ``clk`` pins count with the insertion delay of their views,
 so each is clocked about 145 ps ahead of the top's registers. The strip's
 SRAMs and the register file leave the clock while the tree is built and are
 then hung, through a buffer of their own, on a net of their own gate's branch
-(or of the ungated tree, for the candidate FIFO), 40 to 75 ps ahead of the
+(or of the ungated tree, for the candidate FIFO), 30 to 50 ps ahead of the
 registers. The ``reg_clk`` tree waits for the ``clk`` tree behind a chain of
 delay cells at its root. Delay cells slow down more from FF to SS than a tree
 with long wires, so the chain is set to leave the least gap at either
-corner. The routed top has 335 ps of mean insertion delay at SS and 31 ps of
-skew at its registers, ``reg_clk`` 33 ps behind ``clk`` at SS and 3 ps at FF,
-and its port registers within 15 ps of the mean.
+corner. The routed top has 381 ps of mean insertion delay at SS and 38 ps of
+skew at its registers, ``reg_clk`` 31 ps behind ``clk`` at SS and 3 ps at FF,
+and its port registers within 17 ps of the mean.
 
 Floorplan
 ---------
@@ -574,7 +574,7 @@ bump columns, so that a 16 um pad covers three or four straps of its own
 supply, and the sign-off configuration takes three feed points on each of
 them. With the straps of the first plan (1.6 um at a 10 um pitch) the
 routed top dropped 2.6% at the workload's power, each partition counting
-with the 51 mW of its own run; the denser mesh drops 1.74% against the top's
+with the 51 mW of its own run; the denser mesh drops 1.75% against the top's
 share of 1.8%.
 
 The partitions keep M2 to M6 to themselves. Routing blockages over each

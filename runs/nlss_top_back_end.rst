@@ -13,8 +13,8 @@ With the routed partition's abstract and slow-corner view the placed top met
 888.9 ps by +54.6 ps, with +20.7 ps of hold, in the same outline (run tb1).
 
 The first route with the partition's own abstract left 216 markers (tb2):
-100 of the router's, 88 of them V6 cuts of the supply, and 116 tracks of
-global overflow. The grid had laid the top's M5 and M6 straps into the gaps
+100 of the router's, 88 of them V6 cuts of the supply, and 116 gcell edges
+of global overflow. The grid had laid the top's M5 and M6 straps into the gaps
 of the abstract over the partitions and joined them to the partitions' M6
 pins, so that two via arrays stood on one crossing, and the router had
 wired signals through the same gaps::
@@ -68,8 +68,8 @@ added 2,926 hold buffers.
    * - SRAMs off the tree, delay cells, BUFx4 and up
      - 321 ps
      - 180 ps
-     - -5 ps / -25 ps
-     - 846
+     - +9 ps / -16 ps
+     - 856
    * - the same, partitions closed on M2 to M6
      - 400 ps
      - 255 ps
@@ -80,6 +80,11 @@ added 2,926 hold buffers.
      - 163 ps
      - +37 ps / -5 ps
      - 748
+   * - the same, pin row open on M5 alone (tb7)
+     - 354 ps
+     - 208 ps
+     - +31 ps / +3 ps
+     - 948
 
 The SRAMs now leave the clock while the tree is built and are hung after it
 on a net of their own gate's branch, through a BUFx12f, since their 25 fF
@@ -95,7 +100,7 @@ chain is chosen for the least gap at either corner. Balanced at SS alone it
 left ``reg_clk`` 25 ps early at FF, where the descriptor and scan paths into
 ``clk`` then needed hold buffers.
 
-The hold repair with its 10 ps margin still adds about 1,250 buffers over
+The hold repair with its 10 ps margin still adds 1,250 to 2,900 buffers over
 the tree and route stages, most of them on the inputs of the stream and
 register ports (minimum input delay 0 at the mean arrival) and on scan hops.
 
@@ -120,7 +125,7 @@ partition at the 51 mW of its own run::
 
 M8 and M9 are at most 2 um wide, and straps of 1 um or more need 1 um of
 space, so the mesh went from 1.6 um straps at a 10 um pitch to 1.5 um straps
-at a 5 um pitch. The drop is now 1.74%.
+at a 5 um pitch. The drop is now 1.75%.
 
 Sign-off
 --------
@@ -140,6 +145,10 @@ Sign-off
      - drc
      - +69.5 ps, +6.5 ps
      - 1.74%
+   * - tb7
+     - none (SIGNOFF PASS)
+     - +107.2 ps, +6.0 ps
+     - 1.75%
 
 In tb5, ``structure`` wanted reasons for the constant bit 0 of the AXI4-Lite
 responses and for the unread address, protection and ``tlast`` inputs, now
@@ -150,9 +159,22 @@ them at 0 with ``scan_en``. ``record`` had no row yet.
 In tb6 the DRC deck found 18 V4 cuts closer than 33 nm, all in the
 partitions' pin row at y = 45.4 um. The top had reached pins from M4 through a
 via beside the partition's own vias there, which the abstract does not hold.
-The next floorplan keeps the pin row open on M5 alone, so that no via of the
-top stands in it; it has not been run, and the markers stand in the pending
-list.
+The pin row is now open on M5 alone, and no via of the top stands in it.
+
+tb7 then passed every check (``make signoff-nlss_top``, 29 minutes), after a
+run with ``--record`` had written the top's figures to the run table and the
+pending row for the V4 cuts was taken out. Its registers have 381 ps of mean
+insertion at SS and 38 ps of skew, the port registers lie within 17 ps of the
+mean, and the clock pins see 44 ps of slew at TT. ``reg_clk`` lies 31 ps
+behind ``clk`` at SS and 3 ps at FF. The partitions' pins are clocked about
+148 ps ahead of the top's registers, the line buffers and the FIFO 30 to 50
+ps ahead of them. Excerpt: ``runs/excerpts/nlss_top_signoff_tb7.txt``.
+
+The insertion of the top's tree moved between 300 and 400 ps from one
+floorplan change to the next, with the skew at the registers between 31 and
+38 ps. The hold repair added 2,860 buffers in tb7 against 1,258 in tb6, 1,912
+of them on the global routes; the top's cell area grew from 2,918 to 3,056
+um2.
 
 Not run: flat timing across both levels (skew of the ``clk`` domain over the
 partitions' registers); the flow's own scan shift check on the routed top.

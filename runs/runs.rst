@@ -155,6 +155,83 @@ files made the run.
      - 0, DRC 0 beyond stock
      - 7,191 um2, 57%
      - `Partition: routed and signed off`_
+   * - tb1
+     - da2e7fb
+     - ``nlss_top``
+     - detailed placement on the routed partition's views
+     - +54.6
+     - 0
+     - +20.7
+     - 0.096 (placement)
+     - not routed
+     - 58,448 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb2
+     - da2e7fb
+     - ``nlss_top``
+     - clock tree, detailed route with the partition's abstract
+     - +46.8
+     - 0
+     - +7.7
+     - 116 edges (global route)
+     - 100
+     - 58,647 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb3
+     - da2e7fb
+     - ``nlss_top``
+     - detailed route, partitions closed on M2 to M6
+     - +35.3
+     - 0
+     - +10.2
+     - 781 tracks (global route)
+     - 1
+     - 58,667 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb4
+     - da2e7fb
+     - ``nlss_top``
+     - detailed route, the top's own abstract
+     - +90.5
+     - 0
+     - +4.7
+     - none (global route)
+     - 0
+     - 58,785 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb5
+     - da2e7fb
+     - ``nlss_top``
+     - GDS, whole sign-off (FAIL)
+     - +94.6
+     - 0
+     - +6.4
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 58,785 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb6
+     - c2292a3
+     - ``nlss_top``
+     - GDS, whole sign-off (FAIL)
+     - +69.5
+     - 0
+     - +6.5
+     - none (global route)
+     - 0, 18 V4 cuts
+     - 58,711 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
+   * - tb7
+     - 72899b3
+     - ``nlss_top``
+     - GDS, whole sign-off (PASS)
+     - +107.2
+     - 0
+     - +6.0
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 58,850 um2, 75%
+     - `Top: clock tree, routing and sign-off`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst

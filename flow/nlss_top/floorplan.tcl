@@ -137,12 +137,17 @@ foreach x [lrange $partition_x 1 end] {
 # the partitions keep M2 to M6 to themselves: the top's M5 and M6 straps and its signals stay off them, so
 # that only the M7 straps reach down to their M6 pins. The routed partition's abstract has gaps between its
 # own wires, where the grid would otherwise lay straps and the router wires. A row's height along the south
-# edge stays open for the pins.
+# edge stays open on M5 alone, the layer of the pins, so that the top reaches each pin straight from the
+# strip: the abstract holds no cuts, and a via of the top inside the pin row broke the spacing to the
+# partition's own vias there.
 foreach name $partitions {
   set box [[$block findInst $name] getBBox]
   foreach layer {M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [expr {[$box yMin] + round($row_height * $dbu)}] [$box xMax] [$box yMax]
+    set bottom [$box yMin]
+    if {$layer eq "M5"} {
+      set bottom [expr {$bottom + round($row_height * $dbu)}]
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $bottom [$box xMax] [$box yMax]
   }
 }
 

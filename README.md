@@ -9,10 +9,10 @@ diffusion partition, `nlss_diffusion`, hardened once and placed four times.
 
 ![placed top](doc/images/nlss_top_placed.png)
 
-The design is **not signed off**. The partition passes its whole sign-off
-run. The top's whole run (commit c2292a3) passes every check but DRC, with
-18 via-spacing markers where the top meets the partitions' pin rows, listed
-in `signoff/pending`; several own scripts are still open (see Status).
+Both levels give SIGNOFF PASS in their whole sign-off runs (partition run
+r4, top run tb7, in `runs/`). The design is **not signed off** as a whole
+yet: the own scripts for flat timing and skew across both levels and for the
+combined IR drop are still open (see Status).
 
 ## Targets and results
 
@@ -24,15 +24,15 @@ on extracted wires; placement figures have ideal clocks.
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r4 (482d1f3) |
 | clock, partition | 888.9 ps | setup +24.4 ps, hold +9.2 ps, TNS 0 | r4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc alone (18 markers of V4.S.1-2-3) | top whole run, c2292a3 |
-| clock, top | 888.9 ps | setup +69.5 ps, hold +6.5 ps, every mode and corner | top whole run, c2292a3 |
-| skew in the core domain | 100 ps | partition 21.7 ps, top 31.4 ps by level; flat across both levels not measured | r4; top whole run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | tb7 |
+| clock, top | 888.9 ps | setup +107.2 ps, hold +6.0 ps, every mode and corner | tb7 |
+| skew in the core domain | 100 ps | partition 21.7 ps, top 38 ps by level; flat across both levels not measured | r4; tb7 |
 | partition insertion delay | about 150 ps | 146.9 ps at SS | r4 |
 | pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | bench `workload` |
 | partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
 | starting utilization | 53% per partition | 53.0% at the floorplan | p3 |
 | channels | at most 12 um | 10.26 um | t3 |
-| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | partition 0.26%, top 1.74% at measured power; combined not measured | r4; top whole run |
+| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | partition 0.26%, top 1.75% at measured power; combined not measured | r4; tb7 |
 | idle power | at most 15% of full-load cell power | 0.88% (estimate, placed netlists) | `make check-power` at 46c8afd |
 | bypass power | at most 60% of full load | 43.4% (estimate, placed netlists) | `make check-power` at 46c8afd |
 | idle macros | none enabled in idle and bypass runs | bypass: none; idle: see Status | `make check-power` |
@@ -57,9 +57,8 @@ floorplan, scan, threshold, four-state and power checks.
 
 Open:
 
-- the top's DRC markers in the partitions' pin rows (`signoff/pending`); a
-  floorplan change that keeps the pin row open on M5 alone is written but
-  not yet run
+- the top's hold repair added 2,860 buffers in tb7 (1,258 in the run
+  before), and its IR drop of 1.75% leaves little room under 1.8%
 - flat timing and skew across both levels, and the combined IR drop of top
   and partition
 - the idle-macro rule: the power check at 46c8afd saw the histogram's
