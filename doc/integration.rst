@@ -1,11 +1,100 @@
 Irtysh-NLSS integration notes
 =============================
 
-``nlss_top`` is a hard block for the vision SoC. It takes camera frames from
-the camera DMA on ``s_axis``, returns every pass to DRAM on ``m_axis``, sends
-feature candidates to the abutting feature block on ``cand``, and is
-programmed over a 32-bit AXI4-Lite port. The ports and registers are given in
-the interface specification.
+``nlss_top`` is a hard block of the vision SoC, 384.372 x 207.090 um in
+ASAP7, clocked at 1.125 GHz. It takes camera frames from the camera DMA on
+``s_axis``, returns every pass to DRAM on ``m_axis``, sends feature
+candidates to the abutting feature block on ``cand``, and is programmed over
+a 32-bit AXI4-Lite port. The hand-off holds its GDS, LEF, netlist, SPEF and
+the constraints of both modes, and the partition's Liberty views. The ports
+and registers are specified in the interface specification (section "Top
+ports" and the sections after it).
+
+Measured figures come from run rel2, ``make signoff`` from a clean checkout
+at commit 72c37c7, and each names its run. Positions are in um from the
+block's south-west corner, with the block placed R0.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.084 um deep, at a pitch of 0.096 um (every
+second track). West pins are on M4 and south pins on M5. The span gives the
+first and last pin centre along the edge, and the region is where the
+floorplan allows the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 6 20 16 28
+
+   * - ports
+     - edge
+     - layer
+     - span (run rel2)
+     - region
+     - clock, budget outside the block
+   * - ``rst_n``, ``reg_rst_n``
+     - west
+     - M4
+     - 2.028 and 2.796
+     - 2.00 to 205.09
+     - asynchronous assertion (see Resets)
+   * - ``reg_clk``, ``clk``
+     - west
+     - M4
+     - 10.668 and 22.380
+     - 2.00 to 205.09
+     -
+   * - ``s_axil_*``, ``irq``
+     - west
+     - M4
+     - 2.220 to 28.908 (109 pins), 34.956 to 35.052 (2), 204.396 to
+       204.492 (2)
+     - 2.00 to 205.09
+     - ``reg_clk``, 900 ps of 1,777.8 ps
+   * - ``test_mode``, ``scan_en``
+     - west
+     - M4
+     - 2.124 and 18.924
+     - 2.00 to 205.09
+     - static in each mode (see Scan)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - M4
+     - 44.652 to 46.092
+     - 2.00 to 205.09
+     - ``clk``, 400 ps functional, 4 ns in shift
+   * - ``s_axis_*``
+     - south
+     - M5
+     - 2.028 to 51.564
+     - 2.00 to 51.61
+     - ``clk``, 400 ps
+   * - ``m_axis_*``
+     - south
+     - M5
+     - 313.260 to 324.492
+     - 301.97 to 359.24
+     - ``clk``, 400 ps
+   * - ``cand_*``
+     - south
+     - M5
+     - 372.780 to 379.500
+     - 372.49 to 382.37
+     - ``clk``, 350 ps
+
+The two register-port pins at 34.956 and 35.052 um are ``s_axil_bresp[0]``
+and ``s_axil_rresp[0]``, which are always 0. The two at the north end of the
+west edge are ``s_axil_araddr[1:0]``, which the block ignores. Like the other
+ignored inputs (``s_axil_awaddr[1:0]``, ``s_axil_awprot``, ``s_axil_arprot``,
+``s_axis_tlast``) they must still be driven. Within a group the bits are not
+in bus order, so the SoC takes each pin's position from the hand-off LEF.
+
+Every budget counts from the mean clock arrival at the block's registers (see
+Clocks). Minimum delays outside the block are 0. Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver, and outputs with a load of 4 fF on ``cand_*``
+and 8 fF elsewhere. Every stream, link and register-port signal is
+registered at the boundary, except the outputs that a reset cuts (see
+Resets).
 
 Clocks
 ------
@@ -14,24 +103,59 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
-     - source and phase
+     - functional mode
+     - shift mode
    * - ``clk``
-     - 1.125 GHz (888.9 ps)
-     - core clock of the SoC
+     - 1.125 GHz (888.9 ps), 50% duty
+     - 100 MHz (10 ns)
    * - ``reg_clk``
-     - 562.5 MHz (1,777.8 ps)
-     - ``clk`` divided by two outside the block; its rising edge coincides at
-       the block's pins with every second rising edge of ``clk``
-   * - shift clock
-     - 100 MHz
-     - both clock pins during scan shift
+     - 562.5 MHz (1,777.8 ps), ``clk`` divided by two outside the block,
+       50% duty, rising with every second rising edge of ``clk`` at the pins
+     - the same 100 MHz clock as ``clk``, in phase
 
-The two functional clocks are synchronous, so the block has no synchronizer
-between them. The SoC must keep the skew between ``clk`` and ``reg_clk`` at
-the block's pins within the 25 ps setup uncertainty that the block's timing
-assumes, and must never stop ``reg_clk`` while ``clk`` runs with the
-register port in use.
+The two clocks are synchronous, and the block has no synchronizer between
+them. Its timing takes the edges of both pins as coincident, with 25 ps of
+setup and 8 ps of hold uncertainty. Skew that the SoC leaves between the two
+pins is not budgeted. In run rel2 no path had less than 7.08 ps of hold
+slack at FF, timed flat over both levels, so a skew below 7 ps in either
+direction keeps every crossing met. A larger one needs the crossings timed
+with it. ``reg_clk`` must not stop while ``clk`` runs with the register
+port in use.
+
+The table gives the insertion delay from each clock pin to the mean arrival
+at the block's registers. Port budgets count from that mean, so the SoC
+treats each pin as a sink with this delay when it balances the registers
+that face the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and registers
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk``, the top's registers
+     - 355.9 ps
+     - 274.2 ps
+     - 230.4 ps
+     - rel2, sign-off of ``nlss_top``
+   * - ``reg_clk``, the top's registers
+     - 381.4 ps
+     - 282.3 ps
+     - 229.5 ps
+     - rel2, sign-off of ``nlss_top``
+   * - ``clk``, the registers of both levels
+     - 344.1 ps
+     - not run
+     - 220.1 ps
+     - rel2, flat timing
+
+The port registers of ``clk`` lie within 16.6 ps of their mean at SS, and
+those of ``reg_clk`` within 3.5 ps (run rel2), against a limit of 5% of the
+period. The partitions' registers hang on their own trees, 146.9 ps at SS
+behind each partition's ``clk`` pin (run rel2), and count in the flat row
+only.
 
 Resets
 ------
@@ -40,79 +164,253 @@ Resets
    :header-rows: 1
 
    * - reset
+     - domain
      - assertion
      - release
      - minimum length
    * - ``rst_n``
+     - core
      - asynchronous
-     - synchronized to ``clk`` inside the block
-     - 32 ``clk`` cycles with ``clk`` and ``reg_clk`` running
+     - through a two-stage synchronizer on ``clk``
+     - 32 ``clk`` cycles, with ``clk`` and ``reg_clk`` running
    * - ``reg_rst_n``
+     - register port
      - asynchronous
-     - synchronized to ``reg_clk`` inside the block
-     - 8 ``reg_clk`` cycles with ``reg_clk`` running
+     - through a two-stage synchronizer on ``reg_clk``
+     - 8 ``reg_clk`` cycles, with ``reg_clk`` running
 
-Either reset may be applied alone. The effect of each is given in the
-specification (section "Clocks, resets and modes"). Software must wait for
-``STATUS[16]`` to read 0 after a core reset before it pushes a descriptor.
+The release may come at any time, since each synchronizer takes it. At power
+up both resets are asserted with both clocks running, ``test_mode`` at 0 and
+``scan_en`` at 0, and they may be released in either order or together. Later
+either may be applied alone. What each does alone is given in the
+specification (section "Clocks, resets and modes"), and the register port's
+answers around a core reset in the interface specification (section
+"Outcomes where requests meet").
 
-Port timing
------------
-
-Port budgets count from the mean clock arrival at the block's registers, so
-the block's own insertion delay is not charged to the SoC.
+An asserted reset also cuts some outputs behind their boundary flops, so that
+no port takes a transfer while the logic behind it is in reset. These outputs
+fall within one period of their own clock after the reset pin, without a
+clock edge, and the SoC's logic on them must accept that.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-     - clock
-     - delay outside the block
-     - driver or load
-   * - ``s_axis_*``
-     - south, west half
-     - ``clk``
-     - 400 ps
-     - driven by ``BUFx4_ASAP7_75t_R``, outputs load 8 fF
-   * - ``m_axis_*``
-     - south, under ``u_diffusion3``
-     - ``clk``
-     - 400 ps
-     - driven by ``BUFx4_ASAP7_75t_R``, outputs load 8 fF
-   * - ``cand_*``
-     - south, east end
-     - ``clk``
-     - 350 ps
-     - driven by ``BUFx4_ASAP7_75t_R``, outputs load 4 fF
-   * - ``s_axil_*``, ``irq``
-     - west
-     - ``reg_clk``
-     - 900 ps of 1,777.8 ps
-     - driven by ``BUFx4_ASAP7_75t_R``, outputs load 8 fF
-   * - ``clk``, ``reg_clk``, resets, scan
-     - west
-     -
-     -
-     - driven by ``BUFx4_ASAP7_75t_R``
+   * - reset
+     - outputs forced low while it is asserted
+   * - ``rst_n``
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``cand_valid``
+   * - ``reg_rst_n``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
 
-Every input and output is registered at the boundary, except the four ready
-outputs (``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``), which are also cut combinationally by the reset level.
-
-Test
+Scan
 ----
 
-``test_mode`` must be 1 during scan shift and capture, and 0 in functional
-operation. ``scan_en`` is the shift enable. The eight chains run from
-``scan_in[i]`` to ``scan_out[i]``. Each chain passes through two chains of one
-partition and a share of the top's flops. Because ASAP7's scan flop has only
-an inverted output, a chain may invert the pattern; the chain lengths and
-inversions are given with the hand-off netlists.
+Scan is full. The shift mode has ``scan_en`` and ``test_mode`` at 1, and the
+same 100 MHz clock on both clock pins. ``test_mode`` takes the reset
+synchronizers out of the path, so the reset pins drive the synchronized
+resets directly and must be held high while the chains shift. In functional
+operation ``test_mode`` and ``scan_en`` are 0. ``test_mode`` is static.
+
+Chain i runs from ``scan_in[i]`` through a share of the top's flops, starting
+with the ``reg_clk`` registers, and then through chains ``2(i mod 2)`` and
+``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. The scan flop
+has an inverted output only, so a chain may invert the pattern. The hand-off
+gives the lengths and inversions with the top's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - flops (run rel2)
+     - 2,567
+     - 2,568
+     - 2,567
+     - 2,568
+     - 2,568
+     - 2,567
+     - 2,568
+     - 2,568
+   * - inverting (run rel2)
+     - yes
+     - no
+     - yes
+     - no
+     - no
+     - yes
+     - no
+     - no
+
+The longest chain needs 2,568 shift cycles, 25.7 us at 100 MHz. In shift,
+every port has 4 ns of the 10 ns period outside the block, counted from the
+mean clock arrival, with minimum delays of 0. In run rel2 the shift mode had
+5,618.5 ps of setup slack at SS and 7.7 ps of hold slack at FF, and 5,613.4
+ps and 7.1 ps timed flat over both levels.
+
+``scan_en`` reaches every scan flop and the test input of every clock gate.
+The constraints hold it at 1 in shift and at 0 in the functional mode, so a
+change of ``scan_en`` is timed in neither. The SoC's test controller must
+therefore change it only while both clock pins are held low, and close its
+settling before the next edge on its own side.
 
 Power
 -----
 
-The block is supplied by a 50 um bump array of interleaved VDD and VSS over
-its whole area, on M9. M8 and M9 carry power only; the top's signals use up
-to M7.
+The block is fed from a bump array at a 50 um pitch, with bump centres at x =
+25 + 50i and y = 25 + 50j (i from 0 to 7, j from 0 to 3). A bump is VDD where
+i + j is even and VSS elsewhere, which gives 16 of each. The SoC's bump pads
+and their vias down to M9 belong to the SoC. Each pad lands on the M9 straps
+of its own supply under it, four VDD straps or three VSS straps for a 16 um
+pad. The block's layout ends at M9, and the sign-off feeds it at 192 VDD and
+144 VSS points on those straps. The straps below are those of the final DEF
+of run rel2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+   * - M9
+     - vertical straps 1.5 um wide, 77 of VDD at x = 2.5 + 5k from y = 1.75
+       to 203.25, and 76 of VSS at x = 5 + 5k from y = 4.25 to 205.75
+   * - M8
+     - horizontal straps 1.5 um wide, 41 of VDD at y = 2.5 + 5k from x =
+       1.75 to 383.25, and 41 of VSS at y = 5 + 5k from x = 4.25 to 380.75
+   * - M7
+     - straps 0.544 um wide at a 5.32 um pitch over the whole block, down to
+       the partitions' M6 supply pins, and the top's signals between them
+
+M8 and M9 carry power only, and in run rel2 neither held any signal wire. The
+bump grid is fixed in block coordinates, so the block is placed R0 with the
+SoC's bumps on it.
+
+The static drop limit is 3% per rail at 1.25 times the heaviest load, and the
+drops of the SoC and the block add. The block's combined drop (the top's grid
+at each partition's supply pins plus the partition's own worst) leaves the
+share below to the SoC, from its supply down to the M9 straps under the
+bumps. The analysis ran at the typical corner against 0.7 V, with ideal
+supplies at the feed points. The heaviest load is the workload's first pass,
+256.9 mW by the combined check at the measured load and 321.1 mW at 1.25
+times it (run rel2). It rests on the macros' power as the specification
+states it, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block's combined drop, run rel2
+     - left to the SoC
+   * - VDD
+     - 3% (21.0 mV)
+     - 2.418% (16.93 mV), at ``u_diffusion2``
+     - 0.582% (4.07 mV)
+   * - VSS
+     - 3% (21.0 mV)
+     - 2.394% (16.76 mV), at ``u_diffusion3``
+     - 0.606% (4.24 mV)
+
+Candidate link
+--------------
+
+The feature block abuts the south edge of ``nlss_top`` at its east end, so
+that its link pins meet ``cand_data[33:0]``, ``cand_valid`` and
+``cand_ready`` on M5 with no wire between. These pins span 372.780 to
+379.500 um (run rel2) on the M5 tracks at x = 0.012 + 0.048k um, at a pitch of
+0.096 um, and the feature block's pins take the same positions bit for bit.
+Behind them, the candidate FIFO stands mirrored at the east end of the south
+strip with its pins facing a 12.96 um column at the block's east edge, which
+holds the link's registers.
+
+The feature block has 350 ps of the 888.9 ps period outside ``nlss_top``.
+This holds its input wire and setup on ``cand_data`` and ``cand_valid``, its
+clock-to-output and wire on ``cand_ready``, and any skew between its link
+registers and the mean clock arrival of ``nlss_top`` (355.9 ps at SS and 230.4
+ps at FF behind the ``clk`` pin, run rel2). Each output sees 4 fF. The link
+follows the stream rule of the interface specification (section "Top
+ports"), and ``cand_valid`` falls while ``rst_n`` is asserted.
+
+Keep-outs and blockages
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - level
+     - routing blockages
+     - placement keep-outs
+     - layers
+   * - ``nlss_diffusion``
+     - none. The M5 straps over each line buffer end 1.5 um short of its
+       signal-pin edge.
+     - no row within 2.16 um of a line buffer
+     - signals on M2 to M6, supply pins on M6. M7 to M9 are left to the top.
+   * - ``nlss_top``
+     - over each partition's outline, M2, M3, M4 and M6 whole, and M5 but
+       for the 0.27 um row along its south pin edge (20 rectangles in the
+       final DEF of run rel2)
+     - no row within 2.16 um of a partition or strip macro, and none in the
+       three channels above the strip. Each router hop's registers are held
+       in a region of 30.26 x 44.28 um under its channel.
+     - signals on M2 to M7, clocks on M4 to M7, M8 and M9 for the supply
+       over the whole block. No layer is left free.
+   * - SoC over ``nlss_top``
+     - no SoC routing on M1 to M9 over the outline
+     - no SoC cell inside the outline
+     - the bump pads and their vias above M9
+
+The hand-off LEF obstructs only where the block has shapes, and leaves gaps
+between its straps and wires. The SoC therefore covers the outline with its
+own routing blockage on M1 to M9.
+
+Watch points
+------------
+
+- Hold slack is thin. In run rel2 the top had 7.7 ps at FF and the flat
+  timing of both levels 7.1 ps, so skew between the ``clk`` and ``reg_clk``
+  pins comes straight off it.
+- The insertion delay falls from 355.9 ps at SS to 230.4 ps at FF (run rel2).
+  The SoC's tree must track it at each corner on the registers that face the
+  block, and most closely on the candidate link.
+- The top's own drop is 1.75% against its share of 1.8% (run rel2), and the
+  SoC has 0.58% left on VDD. Against the slow corner's 0.63 V instead of
+  0.7 V the same millivolts are 2.69%, which would leave the SoC 0.31%. This
+  was not analysed at 0.63 V.
+- The hand-off constraints reference their port delays to the mean clock
+  arrival through a procedure of the sign-off installation. Elsewhere the
+  SoC sets the same budgets against the clock latencies above.
+- The hand-off has no Liberty view of ``nlss_top``, so the SoC times the
+  block from its netlist and SPEF with the partition's Liberty views.
+
+What was not checked
+--------------------
+
+- DRC ran on 164 of the top's 819 windows and 36 of the partition's 153
+  (run rel2), with the SRAMs as black boxes. Markers in the rules that stock
+  blocks also break (276,941 in 15 rules at the top) were not judged. DRC
+  across the block's edges, with the feature block or the SoC, was not run.
+- The kit has no LVS deck and no antenna rules. Metal and vias were traced to
+  the cells' pins, and no device was extracted.
+- Timing through the SRAMs and the register file rests on typical-only
+  models with a 10% derate, so those paths are estimates. One set of RC rules
+  served the slow and the fast corner, and the flat timing ran at SS and FF
+  only.
+- The drop is static, with ideal supplies at the feed points. Dynamic drop
+  and electromigration were not analysed. Power comes from activity without
+  cell delays, so glitch power is left out.
+- Scan was simulated in shift only, without delays. Capture, test patterns,
+  fault coverage and a change of ``scan_en`` were neither timed nor
+  simulated. Equivalence was checked with ``scan_en`` at 0 and the scan
+  outputs left out.
+- The search for clock-domain crossings did not cover the shift mode.
+- The skew between the ``clk`` and ``reg_clk`` pins has no budget, and the
+  crossings were timed with coincident edges only.
