@@ -587,3 +587,54 @@ check-ir-bad:
 	  > $(IR)/bad_bumps/verdict.txt; line=$$(cat $(IR)/bad_bumps/verdict.txt); echo "bad input: $$line"; \
 	  if ! echo "$$line" | grep -Eq '^FAIL ir combined: [0-9.]+% at '; then \
 	  echo "FAIL ir combined: $(IR_BAD_BUMPS) was not caught, see $(IR)/bad_bumps/check.log"; exit 1; fi
+
+# reports for the hand-off: the static drop at full load from the combined drop check's outputs, with a
+# picture of each level, and the power of the workload, bypass and idle runs by unit and level. Neither
+# starts the runs that it reads; the unit step repeats the power check's analysis of each run's activity
+# and lists every instance's power, which must add up to the check's figures
+REPORTS := $(HANDOFF)/reports
+REPORTS_WORK := $(BUILD)/reports
+REPORTS_POWER ?= $(IR_POWER)
+REPORT_RUNS := full:workload partial:bypass idle:idle
+REPORT_BAD_CHECK := tests/cases/reports/ir_check_unparsed.log
+REPORT_BAD_UNITS := tests/cases/reports/units_unparsed.txt
+
+.PRECIOUS: $(REPORTS_WORK)/%/units.txt
+$(REPORTS_WORK)/%/units.txt: $(REPORTS_POWER)/%/activity.txt $(REPORTS_POWER)/%/power.txt \
+  $(call hash,scripts/power_units.tcl scripts/power_report.tcl constraints/nlss_top.func.sdc)
+	@mkdir -p $(@D)
+	@( $(call timed,LIBS="$(POWER_LIBS)" TOP=nlss_top PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
+	  NETLISTS="$(REPORTS_POWER)/inputs/nlss_top.v $(REPORTS_POWER)/inputs/nlss_diffusion.v" \
+	  SPEF_TOP=$(REPORTS_POWER)/inputs/nlss_top.spef SPEF_PARTITION=$(REPORTS_POWER)/inputs/nlss_diffusion.spef \
+	  SDC=constraints/nlss_top.func.sdc ACTIVITY=$< RESULT=$(@D)/power.txt UNITS=$@.new \
+	  $(call sta_batch,scripts/power_units.tcl) > $(@D)/units.log 2>&1 && mv $@.new $@,units_$*,reports) ) \
+	  || { echo "FAIL report power: no units of the $* run, see $(@D)/units.log"; exit 1; }
+
+# $(call report_ir,CHECK_LOG,FOLDER) and $(call report_power,UNITS_OF_THE_FULL_RUN,FOLDER)
+report_ir = $(PYTHON) scripts/report_ir.py --folder $(IR) --check-log $(1) \
+  --voltages $(foreach level,partition top,$(foreach rail,VDD VSS,$(IR)/$(level).$(rail).csv)) \
+  --typical-libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" --slow-libs "$(STDCELL_LIBS)" --lefs "$(call macro_lefs,nlss_top)" \
+  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --out $(2) --excerpt $(REPORTS_WORK)/$(notdir $(2))_ir.txt
+report_run = --run $(word 1,$(subst :, ,$(2))) $(word 2,$(subst :, ,$(2))) \
+  $(if $(filter full:%,$(2)),$(1),$(REPORTS_WORK)/$(word 2,$(subst :, ,$(2)))/units.txt) \
+  $(REPORTS_WORK)/$(word 2,$(subst :, ,$(2)))/power.txt $(REPORTS_POWER)/$(word 2,$(subst :, ,$(2)))/power.txt.json
+report_power = $(PYTHON) scripts/report_power.py $(foreach run,$(REPORT_RUNS),$(call report_run,$(1),$(run))) \
+  --rtl $(lastword $(RTL_nlss_top)) --partition-master nlss_diffusion --limits signoff/nlss_top.limits.toml \
+  --disabled-mw $(DISABLED_MACRO_MW) --bypass-case tests/cases/bypass --libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" \
+  --clock clk --netlists $(REPORTS_POWER)/inputs/netlists.txt --idle-limit $(IDLE_POWER_LIMIT) \
+  --bypass-limit $(BYPASS_POWER_LIMIT) --out $(2)/power.txt --excerpt $(REPORTS_WORK)/$(notdir $(2))_power.txt
+
+.PHONY: reports reports-bad
+reports: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt)
+	@mkdir -p $(REPORTS)
+	@$(call timed,$(call report_ir,$(IR)/check.log,$(REPORTS)),report_ir,reports)
+	@$(call timed,$(call report_power,$(REPORTS_WORK)/workload/units.txt,$(REPORTS)),report_power,reports)
+	@cat $(REPORTS_WORK)/reports_ir.txt $(REPORTS_WORK)/reports_power.txt > $(REPORTS_WORK)/excerpt.txt
+
+# a line that the generators cannot read, and an input that is not there, must each end in FAIL
+reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REPORT_BAD_CHECK) $(REPORT_BAD_UNITS)
+	@mkdir -p $(REPORTS_WORK)/bad
+	@$(call expect_fail,$(call report_ir,$(REPORT_BAD_CHECK),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_unparsed.log,report ir,unparsed line)
+	@$(call expect_fail,$(call report_ir,$(IR)/no_such.log,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_missing.log,report ir,missing)
+	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
+	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
