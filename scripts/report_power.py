@@ -348,7 +348,8 @@ def report(arguments):
     partial = totals["partial"]
     partial_share = (partial["cells"] + partial["clock"] + partial["specified"]) / full_total
     excerpt.append(f"idle cells {100.0 * idle_share:.2f}% of the full load's, partial load "
-                   f"{100.0 * partial_share:.1f}% of the full load's *")
+                   f"{100.0 * partial_share:.1f}% of the full load's *; * estimates, which rest on the macros' "
+                   "typical-only models or the specification's macro figures")
 
     windows = []
     for label in RUN_TITLES:

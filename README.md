@@ -125,6 +125,17 @@ runs the own checks on the final layouts (`check-flat`, `check-scan-*`,
 `build/handoff` with their checksums. It passes only if both whole runs end
 in SIGNOFF PASS and every own check passes.
 
+The reports for the hand-off, from the outputs that `check-ir` and
+`check-power` left on the final layouts (about seven minutes):
+
+    make reports
+
+It writes to `build/handoff/reports` the static drop at full load by level,
+rail and place, with a drop map of each level, and the power of the workload,
+bypass and idle runs by unit and level, with their activity windows.
+`make reports-bad` shows each report failing on a line that it cannot read
+and on a missing input.
+
 Required tools: the sign-off command `signoff` (installed, with its
 configurations in `signoff/`), OpenROAD, Verilator, Yosys and Python 3 with
 numpy. The synthesis, layout, simulation and equivalence tools and their
