@@ -282,7 +282,7 @@ def row_text(name, values):
             macros, f"{values['cells'] + values['clock'] + values['specified']:.3f}", f"{values['unknown']:.0f}"]
 
 
-HEADER = ["unit", "instances", "standard cells", "clock tree", "cells, both", "macros, model *",
+HEADER = ["unit", "cell count", "standard cells", "clock tree", "cells, both", "macros, model *",
           "macros, specification *", "macros enabled", "total *", "unknown pins"]
 
 
