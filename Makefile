@@ -638,3 +638,21 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_ir,$(IR)/no_such.log,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_missing.log,report ir,missing)
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
+
+# hold buffers of each routed level by path class: the worst path through each tree of them, its clock
+# terms, and its slack with the buffers taken out, at the fast corner
+HOLD := $(BUILD)/hold
+hold_libs = $(subst _SS_,_FF_,$(STDCELL_LIBS)) $(call macro_libs,$(1))
+.PHONY: hold-classes
+hold-classes: $(HOLD)/nlss_diffusion.csv $(HOLD)/nlss_top.csv
+$(HOLD)/nlss_diffusion.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes.tcl $(PARTITION)/final.odb $(PARTITION)/final.spef)
+	@mkdir -p $(HOLD)
+	@DESIGN=nlss_diffusion FLOW_DIR=flow LIBS="$(call hold_libs,nlss_diffusion)" DB=$(PARTITION)/final.odb \
+	  SDC=constraints/nlss_diffusion.func.sdc SPEF=$(PARTITION)/final.spef OUT=$@ \
+	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_diffusion.log) | grep -A20 '^class'
+$(HOLD)/nlss_top.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes.tcl $(TOP)/final.odb $(TOP)/final.spef \
+    $(PARTITION)/final_fast.lib)
+	@mkdir -p $(HOLD)
+	@DESIGN=nlss_top FLOW_DIR=flow LIBS="$(call hold_libs,nlss_top) $(PARTITION)/final_fast.lib" DB=$(TOP)/final.odb \
+	  SDC=constraints/nlss_top.func.sdc SPEF=$(TOP)/final.spef PARTITION_MASTER=nlss_diffusion OUT=$@ \
+	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_top.log) | grep -A20 '^class'
