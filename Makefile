@@ -105,7 +105,7 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 ROUTE_THREADS ?= 4
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
-backend_inputs = $(call stage_inputs,nlss_diffusion) $(call hash,flow/lib/corners.tcl)
+backend_inputs = $(call stage_inputs,nlss_diffusion) $(call hash,flow/lib/corners.tcl flow/lib/hold_classes.tcl)
 
 .PHONY: cts-nlss_diffusion route-nlss_diffusion final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion \
   signoff-nlss_diffusion
@@ -115,7 +115,7 @@ final-nlss_diffusion: $(PARTITION)/final.odb
 gds-nlss_diffusion: $(PARTITION)/final.gds
 
 $(PARTITION)/7_cts.odb $(PARTITION)/7_cts.def &: $(backend_inputs) \
-    $(call hash,flow/lib/clock_tree.tcl flow/nlss_diffusion/clock.tcl $(LAYOUT_HOOKS) $(PARTITION)/6_place.odb)
+    $(call hash,flow/lib/clock_tree.tcl flow/lib/scan_leaves.tcl flow/nlss_diffusion/clock.tcl $(LAYOUT_HOOKS) $(PARTITION)/6_place.odb)
 	@$(call stage,nlss_diffusion,clock_tree,6_place,7_cts)
 $(PARTITION)/8_route.odb $(PARTITION)/8_route.def &: THREADS := $(ROUTE_THREADS)
 $(PARTITION)/8_route.odb $(PARTITION)/8_route.def &: $(backend_inputs) $(call hash,flow/lib/route.tcl $(PARTITION)/7_cts.odb)
@@ -153,7 +153,7 @@ signoff-nlss_diffusion: $(PARTITION)/final.def $(PARTITION)/final.gds views-fina
 TOP := $(BUILD)/nlss_top
 FAST_BLOCK_LIBS_nlss_top := $(PARTITION)/final_fast.lib
 top_fast_libs = export FAST_MACRO_LIBS="$(call macro_libs,nlss_top) $(FAST_BLOCK_LIBS_nlss_top)";
-top_backend_inputs = $(call stage_inputs,nlss_top) $(call hash,flow/lib/corners.tcl $(FAST_BLOCK_LIBS_nlss_top))
+top_backend_inputs = $(call stage_inputs,nlss_top) $(call hash,flow/lib/corners.tcl flow/lib/hold_classes.tcl $(FAST_BLOCK_LIBS_nlss_top))
 
 .PHONY: cts-nlss_top route-nlss_top eco-nlss_top final-nlss_top gds-nlss_top signoff-nlss_top
 
@@ -172,7 +172,7 @@ final-nlss_top: $(TOP)/final.odb
 gds-nlss_top: $(TOP)/final.gds
 
 $(TOP)/7_cts.odb $(TOP)/7_cts.def &: $(top_backend_inputs) \
-    $(call hash,flow/lib/clock_tree.tcl flow/nlss_top/clock.tcl $(LAYOUT_HOOKS) $(TOP)/6_place.odb)
+    $(call hash,flow/lib/clock_tree.tcl flow/lib/scan_leaves.tcl flow/nlss_top/clock.tcl $(LAYOUT_HOOKS) $(TOP)/6_place.odb)
 	@$(top_fast_libs) $(call stage,nlss_top,clock_tree,6_place,7_cts)
 $(TOP)/8_route.odb $(TOP)/8_route.def &: THREADS := $(ROUTE_THREADS)
 $(TOP)/8_route.odb $(TOP)/8_route.def &: $(top_backend_inputs) $(call hash,flow/lib/route.tcl $(TOP)/7_cts.odb)
@@ -638,7 +638,6 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_ir,$(IR)/no_such.log,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_missing.log,report ir,missing)
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
-
 # hold buffers of each routed level by path class: the worst path through each tree of them, its clock
 # terms, and its slack with the buffers taken out, at the fast corner
 HOLD := $(BUILD)/hold

@@ -87,3 +87,18 @@ proc check_macros {} {
     utl::error FLW 4 "$faults macro placement faults"
   }
 }
+
+# markers of the detailed router; the global router's notes of a crowded gcell stay in the database too,
+# and are only printed
+proc router_markers {} {
+  set markers 0
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    set count [llength [$category getAllMarkers]]
+    if {[$category getName] eq "Global route"} {
+      puts "route: $count global route markers, resolved by the detailed route"
+      continue
+    }
+    incr markers $count
+  }
+  return $markers
+}

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib/timing.tcl
 # the level's own tree
 source $::env(LAYOUT_HOOKS)
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+source $::env(FLOW_DIR)/lib/scan_leaves.tcl
 global_connect
 
 # port budgets count from the mean clock arrival from here on
@@ -20,10 +21,8 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# setup with the logic kept as synthesized, then hold with some slack kept for the routed wires, since
-# the line buffers' inputs need 50 ps of hold at every corner
+# setup with the logic kept as synthesized; hold waits for the extracted wires of the route stage
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 check_placement -verbose

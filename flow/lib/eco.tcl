@@ -36,8 +36,9 @@ set block [ord::get_db_block]
 set changed {}
 global_route -start_incremental
 remove_fillers
+# the ECO's own routing moves a port's slack by a few tenths, so ports up to 2 ps over the aim get a buffer too
 dict for {name slack} [port_hold_slacks $eco_port_clock] {
-  if {$slack >= $eco_port_hold} continue
+  if {$slack >= $eco_port_hold + 2.0} continue
   set net [[$block findBTerm $name] getNet]
   set index [llength $changed]
   insert_buffer -net [$net getName] -buffer_cell $eco_hold_buffer -buffer_name eco_hold_$index -net_name eco_hold_net_$index
@@ -59,10 +60,7 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
-set markers 0
-foreach category [$block getMarkerCategories] {
-  incr markers [llength [$category getAllMarkers]]
-}
+set markers [router_markers]
 puts "eco: $markers markers"
 if {$markers > 0} {
   utl::error FLW 6 "$markers router markers left after the ECO, see $::env(REPORTS)/eco_drc.rpt"

@@ -34,3 +34,7 @@ set scan_chains 4
 set scan_exclude {}
 set flop_pattern {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
 set scan_flop_prefix SDFH
+
+# hold kept on the extracted wires; flat timing reads hold inside the partition a few ps worse than alone,
+# since the top drives its clock pin
+set routed_hold_margin 8

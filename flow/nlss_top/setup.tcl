@@ -67,3 +67,6 @@ set scan_chain_ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_chain_ends "u_diffusion[expr {$chain / 2}]/scan_in\[[expr {2 * ($chain % 2)}]\]"
 }
+
+# hold kept on the extracted wires
+set routed_hold_margin 5
