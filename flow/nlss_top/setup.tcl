@@ -47,9 +47,9 @@ set repair_case {scan_en 0}
 set slew_margin 10
 
 # ECO on the routed top: flat timing reads the input ports against the mean clock arrival over both levels'
-# registers, about 9 ps earlier at the fast corner than over the top's own, so a port of the core clock with
-# less than 15 ps of hold slack here gets one more buffer
-set eco_port_hold 15
+# registers, 9 to 14 ps earlier at the fast corner than over the top's own, so a port of the core clock with
+# less than 20 ps of hold slack here gets one more buffer
+set eco_port_hold 20
 set eco_port_clock clk
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
