@@ -597,6 +597,12 @@ load, and adds the partition's own worst drop, rail by rail. On the final
 layouts this gives 1.93% at the measured load and 2.42% at 1.25 times it,
 worst at ``u_diffusion2`` on VDD, against 3% (run te1).
 
+Every drop in this specification is a share of the typical corner's 0.7 V,
+the supply at which sign-off analyses the grid. The slow corner's supply is
+0.63 V, so the same millivolts weigh more there. Against 0.63 V the combined
+worst case at 1.25 times the load is 2.69% (13.5 mV at the measured load,
+run rel2), which is the figure for the chip's own budget at the slow corner.
+
 The partitions keep M2 to M6 to themselves. Routing blockages over each
 partition, all but the row along its pin edge, keep the top's M5 and M6
 straps and its signals off them, so that only the M7 straps reach down to
