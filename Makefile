@@ -145,7 +145,7 @@ $(foreach corner,$(CORNERS),$(eval $(call final_view_rules,$(corner))))
 # the whole sign-off of the partition from a clean checkout; outside the landing gate, since it takes about
 # 20 minutes and most of the machine's memory
 signoff-nlss_diffusion: $(PARTITION)/final.def $(PARTITION)/final.gds views-final-nlss_diffusion
-	signoff run signoff/nlss_diffusion.toml -j $(THREADS)
+	signoff run signoff/nlss_diffusion.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # top back end: the tree against the partitions' clock pins and their insertion delay, routing, an ECO on the
 # routed database, finishing and the stream with the partitions' own layouts; repair at the fast corner reads
@@ -197,10 +197,11 @@ $(TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py 
 # a run that does not pass still leaves its report for the top to judge
 $(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)/final.gds \
     $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)
-	signoff run signoff/nlss_diffusion.toml -j $(THREADS) || test -f $@
+	signoff run signoff/nlss_diffusion.toml -j $(THREADS) $(SIGNOFF_FLAGS) || test -f $@
 
 # the whole sign-off of the top from a clean checkout; outside the landing gate, as the partition's.
-# SIGNOFF_FLAGS=--record renews the top's figures in the run table
+# SIGNOFF_FLAGS, given to both levels: --record renews their figures in the run table, --release applies
+# the release bars
 signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
     $(BUILD)/signoff/nlss_diffusion/report.json
 	signoff run signoff/nlss_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
