@@ -245,7 +245,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--order")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -256,12 +257,14 @@ def main():
     # each chain from its scan input to its scan output, one flop at a time
     lengths = []
     inversions = []
+    orders = []
     faults = []
     seen = set()
     for chain in range(arguments.chains):
         net = f"scan_in[{chain}]"
         length = 0
         inversion = 0
+        order = []
         while True:
             stages = [stage for stage in next_stage(loads, design, net)
                       if stage[0] == "flop" or stage[1].startswith("scan_out")]
@@ -279,11 +282,13 @@ def main():
                 faults.append(f"chain {chain} meets {name} twice or at an open output")
                 break
             seen.add(name)
+            order.append((name, inversion))
             length += 1
             inversion ^= 1
             net = output
         lengths.append(length)
         inversions.append(inversion)
+        orders.append(order)
 
     if len(seen) != scan_flops:
         faults.append(f"{scan_flops - len(seen)} scan flops in no chain")
@@ -293,9 +298,19 @@ def main():
     for name, count in sorted(enables.items()):
         faults.append(f"{count} {name}")
 
-    with open(arguments.out, "w") as out:
-        for length, inversion in zip(lengths, inversions):
-            out.write(f"{length:x}\n{inversion:x}\n")
+    if arguments.out:
+        with open(arguments.out, "w") as out:
+            for length, inversion in zip(lengths, inversions):
+                out.write(f"{length:x}\n{inversion:x}\n")
+
+    # each chain's flops from its scan input on, with the polarity of the scan input's bit at each
+    if arguments.order:
+        with open(arguments.order, "w") as out:
+            for chain, order in enumerate(orders):
+                out.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] length {lengths[chain]} "
+                          f"inverting {inversions[chain]}\n")
+                for position, (name, polarity) in enumerate(order):
+                    out.write(f"{position} {name} {polarity}\n")
 
     figure = (f"{arguments.chains} chains of {' '.join(map(str, lengths))} flops, "
               f"inverting {' '.join(map(str, inversions))}, {len(seen)} of {scan_flops} scan flops")
