@@ -465,32 +465,159 @@ ci:
 signoff:
 	scripts/check_signoff.sh
 
-# hand-off views of both levels from the final databases: stream, abstract, timing views, netlist,
-# parasitics, constraints, and the top's scan chains as traced in its netlists, with a list of checksums
+# hand-off views of both levels from the final databases: stream, abstract, timing views at three corners,
+# netlist, parasitics, constraints of each mode and the scan chains, copied into one folder, each copy read
+# back by the tool that uses it, and a manifest with the commit, the checks and the checksums
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PARTITION := $(PARTITION)/final.gds $(TOP)/nlss_diffusion.lef $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib) \
-  $(PARTITION)/final.v $(PARTITION)/final.spef constraints/nlss_diffusion.func.sdc constraints/nlss_diffusion.shift.sdc
-HANDOFF_TOP := $(TOP)/final.gds $(TOP)/final.lef $(TOP)/final.v $(TOP)/final.spef constraints/nlss_top.func.sdc \
-  constraints/nlss_top.shift.sdc
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF_LEVELS := nlss_diffusion nlss_top
+MODES := func shift
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+ABSTRACT_nlss_diffusion := $(TOP)/nlss_diffusion.lef
+ABSTRACT_nlss_top := $(TOP)/final.lef
+LAYOUT_LEFS_nlss_diffusion = $(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)
+LAYOUT_LEFS_nlss_top = $(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)
+TOP_METAL_nlss_diffusion := 6
+TOP_METAL_nlss_top := 9
+SCAN_HANDOFF_nlss_diffusion := $(PARTITION)/handoff.v
+SCAN_HANDOFF_nlss_top := $(TOP)/handoff.v $(PARTITION)/handoff.v
+
+# each level's netlist without the cells that have no signal pin (fill, decap, taps), its wires extracted
+# from the final layout as sign-off extracts them, and its scan chains in order
+define handoff_level_rules
+$(BUILD)/$(1)/handoff.v: $(call hash,flow/lib/netlist.tcl $(BUILD)/$(1)/final.odb tools/tools.mk)
+	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb NETLIST_OUT=$$@ \
+	  $$(call layout,flow/lib/netlist.tcl,$(BUILD)/$(1)/logs/handoff_netlist.log) > /dev/null,handoff_netlist,$(1))
+$(BUILD)/$(1)/handoff.spef $(BUILD)/$(1)/handoff.spef.txt &: \
+    $(call hash,flow/lib/parasitics.tcl $(BUILD)/$(1)/final.def $(BLOCK_LEFS_$(1)) tools/tools.mk)
+	@$$(call timed,DEF=$(BUILD)/$(1)/final.def MACRO_LEFS="$$(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))" \
+	  EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF_OUT=$(BUILD)/$(1)/handoff.spef NOTE_OUT=$(BUILD)/$(1)/handoff.spef.txt \
+	  $$(call openroad_batch,flow/lib/parasitics.tcl) > $(BUILD)/$(1)/logs/handoff_parasitics.log 2>&1,handoff_parasitics,$(1))
+$(BUILD)/$(1)/handoff.scan.txt: $(call hash,scripts/scan_chains.py $(SCAN_HANDOFF_$(1)))
+	@$(PYTHON) scripts/scan_chains.py --top $(1) --chains $(SCAN_CHAINS_$(1)) --order $$@.new $(SCAN_HANDOFF_$(1)) \
+	  > $(BUILD)/$(1)/logs/handoff_scan.log && mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+# the constraints of each mode with the register that the port budgets count from named, which the helper
+# that the committed constraints source finds in the layout
+corner_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
+  $(if $(filter nlss_top,$(1)),$(PARTITION)/final_$(2).lib)
+define handoff_constraints_rules
+$(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl constraints/$(1).$(2).sdc $(BUILD)/$(1)/final.odb \
+    $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(1)),$(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)) \
+    tools/tools.mk)
+	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=constraints/$(1).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
+	  SLOW_LIBS="$$(call corner_libs,$(1),slow)" TYPICAL_LIBS="$$(call corner_libs,$(1),typical)" \
+	  FAST_LIBS="$$(call corner_libs,$(1),fast)" \
+	  $$(call layout,flow/lib/constraints.tcl,$(BUILD)/$(1)/logs/handoff_$(2)_sdc.log) > /dev/null,handoff_$(2)_sdc,$(1))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_constraints_rules,$(level),$(mode)))))
+
+# timing views of the routed top, made as the partition's are: one corner a session, from its functional
+# constraints without the input drivers, with its extracted wires and the partition's view of that corner
+$(TOP)/model.sdc: $(call hash,constraints/nlss_top.func.sdc)
+	grep -v set_driving_cell constraints/nlss_top.func.sdc > $@
+define top_view_rules
+$(TOP)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(TOP)/final.odb $(TOP)/handoff.spef \
+    $(TOP)/model.sdc $(PARTITION)/final_$(1).lib tools/tools.mk)
+	@$$(call timed,DESIGN=nlss_top CORNER=$(1) FLOW_DIR=flow SDC=$(TOP)/model.sdc STAGE_IN=$(TOP)/final.odb \
+	  SPEF=$(TOP)/handoff.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_top) $(PARTITION)/final_$(1).lib" \
+	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
+	  $$(call layout,flow/lib/block_model.tcl,$(TOP)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),nlss_top)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
+
+# the hand-off folder: $(call handoff_files,LEVEL) and the files they are copied from, in the same order
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(CORNERS),_$(corner).lib) .v .spef \
+  $(foreach mode,$(MODES),.$(mode).sdc) .scan.txt)
+handoff_sources = $(BUILD)/$(1)/final.gds $(ABSTRACT_$(1)) $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).lib) \
+  $(BUILD)/$(1)/handoff.v $(BUILD)/$(1)/handoff.spef $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff.$(mode).sdc) \
+  $(BUILD)/$(1)/handoff.scan.txt
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+HANDOFF_SOURCES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)))
+$(HANDOFF_FILES) &: $(call hash,$(HANDOFF_SOURCES))
+	@rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	@for pair in $(join $(addsuffix :,$(HANDOFF_SOURCES)),$(HANDOFF_FILES)); do cp $${pair%%:*} $${pair#*:} || exit 1; done
+
+# one check's line into its result file, and a failure where it fails: $(call handoff_result,COMMAND,LOG,NAME,RESULT)
+handoff_result = mkdir -p $(HANDOFF_CHECKS); ( $(call timed,$(call verdict,$(1),$(2),$(3)),$(notdir $(basename $(4))),handoff_checks) ) \
+  > $(4).new; status=$$?; cat $(4).new; if [ $$status -eq 0 ]; then mv $(4).new $(4); else rm -f $(4).new; exit 1; fi
+
+# the timer reads each level's netlist with its wires and the constraints of each mode, and its timing view as
+# the one cell of a netlist with the level's ports, at each corner: $(call handoff_timing,LEVEL,KIND,MODE,CORNER,
+# SETTINGS). A view has none of the registers that the hand-off constraints name, so it takes the committed
+# ones, whose port delays then count from the clock's arrival at the view's clock pin.
+handoff_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
+  $(if $(filter nlss_top,$(1)),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(2).lib)
+handoff_sdc = $(if $(filter netlist,$(2)),$(HANDOFF)/$(1)/$(1).$(3).sdc,constraints/$(1).$(3).sdc)
+handoff_timing = LEVEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(corner_code_$(4)) LIBS="$(call handoff_libs,$(1),$(4))" \
+  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(call handoff_sdc,$(1),$(2),$(3)) \
+  VIEW=$(HANDOFF)/$(1)/$(1)_$(4).lib WRAPPER=$(HANDOFF_CHECKS)/$(1)_view_$(4).v $(5) $(call sta_batch,scripts/handoff_timing.tcl)
+handoff_timing_inputs = $(HANDOFF)/$(1)/$(1).v $(call handoff_sdc,$(1),$(2),$(3)) \
+  $(if $(filter netlist,$(2)),$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1)_$(4).lib) \
+  $(if $(filter nlss_top,$(1)),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(4).lib)
+HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
+  $(level)+netlist+$(mode)+$(corner)) $(level)+view+func+$(corner)))
+
+define handoff_timing_rules
+$(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).txt: $(call hash,scripts/handoff_timing.tcl \
+    $(call handoff_timing_inputs,$(1),$(2),$(3),$(4)) tools/tools.mk)
+	@$$(call handoff_result,$$(call handoff_timing,$(1),$(2),$(3),$(4)),\
+	  $(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).log,handoff timing $(1) $(2) $(3) $(corner_code_$(4)),$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
+  $(eval $(call handoff_timing_rules,$(level),netlist,$(mode),$(corner))))$(eval $(call handoff_timing_rules,$(level),view,func,$(corner)))))
+
+# the layout tool reads each abstract against the final layout, and the layout viewer each stream
+handoff_abstract = LEVEL=$(1) LEF=$(2) DEF=$(BUILD)/$(1)/final.def LEFS="$(LAYOUT_LEFS_$(1))" \
+  $(call layout,scripts/handoff_lef.tcl,$(HANDOFF_CHECKS)/abstract_$(1).layout.log)
+handoff_stream = $(PYTHON) scripts/handoff_gds.py --top $(1) --def $(BUILD)/$(1)/final.def --layer-tech $(LAYER_MAP) \
+  --metals $(TOP_METAL_$(1)) $(2)
+define handoff_layout_rules
+$(HANDOFF_CHECKS)/abstract_$(1).txt: $(call hash,scripts/handoff_lef.tcl $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/final.def \
+    $(BLOCK_LEFS_$(1)) tools/tools.mk)
+	@$$(call handoff_result,$$(call handoff_abstract,$(1),$(HANDOFF)/$(1)/$(1).lef),$(HANDOFF_CHECKS)/abstract_$(1).log,\
+	  handoff abstract $(1),$$@)
+$(HANDOFF_CHECKS)/stream_$(1).txt: $(call hash,scripts/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(BUILD)/$(1)/final.def)
+	@$$(call handoff_result,$$(call handoff_stream,$(1),$(HANDOFF)/$(1)/$(1).gds),$(HANDOFF_CHECKS)/stream_$(1).log,\
+	  handoff stream $(1),$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout_rules,$(level))))
+
+# each check ends in FAIL for its own cause on a bad input: a truncated Liberty, a SPEF of one net, an abstract of
+# another outline with one pin, and a stream whose top cell is named otherwise
+HANDOFF_BAD := tests/cases/handoff/truncated.lib tests/cases/handoff/one_net.spef tests/cases/handoff/short.lef \
+  tests/cases/handoff/wrong_top.txt
+$(HANDOFF_CHECKS)/bad.txt: $(call hash,$(HANDOFF_BAD) scripts/handoff_timing.tcl scripts/handoff_lef.tcl scripts/handoff_gds.py \
+    $(call handoff_timing_inputs,nlss_top,netlist,func,slow) $(HANDOFF)/nlss_diffusion/nlss_diffusion.v \
+    $(BUILD)/nlss_diffusion/final.def)
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	@strm2gds tests/cases/handoff/wrong_top.txt $(HANDOFF_CHECKS)/bad/wrong_top.gds > /dev/null
+	@{ $(call expect_fail,$(call handoff_timing,nlss_diffusion,view,func,slow,VIEW=tests/cases/handoff/truncated.lib),\
+	  $(HANDOFF_CHECKS)/bad/truncated.log,handoff timing nlss_diffusion view func SS,read_liberty) && \
+	  $(call expect_fail,$(call handoff_timing,nlss_top,netlist,func,slow,SPEF=tests/cases/handoff/one_net.spef),\
+	  $(HANDOFF_CHECKS)/bad/one_net.log,handoff timing nlss_top netlist func SS,without parasitics) && \
+	  $(call expect_fail,$(call handoff_abstract,nlss_diffusion,tests/cases/handoff/short.lef),\
+	  $(HANDOFF_CHECKS)/bad/short.log,handoff abstract nlss_diffusion,against the die) && \
+	  $(call expect_fail,$(call handoff_stream,nlss_diffusion,$(HANDOFF_CHECKS)/bad/wrong_top.gds),\
+	  $(HANDOFF_CHECKS)/bad/wrong_top.log,handoff stream nlss_diffusion,top cells); } > $@.new; status=$$?; \
+	  cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach check,$(filter $(level)+%,$(HANDOFF_TIMING)),\
+  $(HANDOFF_CHECKS)/timing_$(subst +,_,$(check)).txt) $(HANDOFF_CHECKS)/abstract_$(level).txt \
+  $(HANDOFF_CHECKS)/stream_$(level).txt) \
+  $(HANDOFF_CHECKS)/bad.txt
+
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt
-$(HANDOFF)/manifest.txt: $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(call hash,scripts/scan_chains.py)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/nlss_diffusion $(HANDOFF)/nlss_top
-	@cp $(PARTITION)/final.gds $(HANDOFF)/nlss_diffusion/nlss_diffusion.gds
-	@cp $(TOP)/nlss_diffusion.lef $(HANDOFF)/nlss_diffusion/nlss_diffusion.lef
-	@$(foreach corner,$(CORNERS),cp $(PARTITION)/final_$(corner).lib $(HANDOFF)/nlss_diffusion/nlss_diffusion_$(corner).lib &&) true
-	@cp $(PARTITION)/final.v $(HANDOFF)/nlss_diffusion/nlss_diffusion.v
-	@cp $(PARTITION)/final.spef $(HANDOFF)/nlss_diffusion/nlss_diffusion.spef
-	@cp constraints/nlss_diffusion.func.sdc constraints/nlss_diffusion.shift.sdc $(HANDOFF)/nlss_diffusion/
-	@cp $(TOP)/final.gds $(HANDOFF)/nlss_top/nlss_top.gds
-	@cp $(TOP)/final.lef $(HANDOFF)/nlss_top/nlss_top.lef
-	@cp $(TOP)/final.v $(HANDOFF)/nlss_top/nlss_top.v
-	@cp $(TOP)/final.spef $(HANDOFF)/nlss_top/nlss_top.spef
-	@cp constraints/nlss_top.func.sdc constraints/nlss_top.shift.sdc $(HANDOFF)/nlss_top/
-	@$(PYTHON) scripts/scan_chains.py --top nlss_top --chains $(SCAN_CHAINS_nlss_top) --out $(HANDOFF)/nlss_top/scan_chains.hex \
-	  $(TOP)/final.v $(PARTITION)/final.v > $(HANDOFF)/nlss_top/scan_chains.txt
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 	@( echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')"; \
-	  cd $(HANDOFF) && sha256sum nlss_diffusion/* nlss_top/* ) > $@.new && mv $@.new $@
+	  $(foreach level,$(HANDOFF_LEVELS),echo "parasitics $(level): $$(cat $(BUILD)/$(level)/handoff.spef.txt), for the slow, typical and fast corners";) \
+	  echo "timing views: one corner a session, from the functional constraints without the input drivers; the partition's with the wires that the layout flow extracted, the top's with its parasitics above and the partition's view of the same corner"; \
+	  $(foreach level,$(HANDOFF_LEVELS),echo "scan $$(cat $(BUILD)/$(level)/logs/handoff_scan.log)";) \
+	  cat $(HANDOFF_RESULTS); \
+	  cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(level)/*) ) > $@.new && mv $@.new $@
 	@cat $@
 
 # flat timing and clock skew of both levels together: each level's netlist and extracted wires, every
