@@ -560,10 +560,16 @@ handoff_timing_inputs = $(HANDOFF)/$(1)/$(1).v $(call handoff_sdc,$(1),$(2),$(3)
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
   $(level)+netlist+$(mode)+$(corner)) $(level)+view+func+$(corner)))
 
+# the top's slow view is compared with the top's sign-off at these ports
+HANDOFF_PORTS := s_axis_tdata[0] m_axis_tready cand_ready s_axil_awaddr[7] m_axis_tdata[0] cand_data[0] m_axis_tvalid \
+  s_axil_rdata[0]
+HANDOFF_SIGNOFF := $(BUILD)/signoff/nlss_top/timing/func/SS
+handoff_ports = $(if $(filter nlss_top_view_func_slow,$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
+
 define handoff_timing_rules
 $(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).txt: $(call hash,scripts/handoff_timing.tcl \
     $(call handoff_timing_inputs,$(1),$(2),$(3),$(4)) tools/tools.mk)
-	@$$(call handoff_result,$$(call handoff_timing,$(1),$(2),$(3),$(4)),\
+	@$$(call handoff_result,$$(call handoff_timing,$(1),$(2),$(3),$(4),$(call handoff_ports,$(1),$(2),$(3),$(4))),\
 	  $(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).log,handoff timing $(1) $(2) $(3) $(corner_code_$(4)),$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
@@ -584,6 +590,12 @@ $(HANDOFF_CHECKS)/stream_$(1).txt: $(call hash,scripts/handoff_gds.py $(HANDOFF)
 	  handoff stream $(1),$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout_rules,$(level))))
+
+# the top's slow view against the top's own sign-off at the ports above
+$(HANDOFF_CHECKS)/ports.txt: $(HANDOFF_CHECKS)/timing_nlss_top_view_func_slow.txt \
+    $(call hash,scripts/handoff_ports.py $(addprefix $(HANDOFF_SIGNOFF)/,sta.tsv setup.rpt hold.rpt))
+	@$(PYTHON) scripts/handoff_ports.py --signoff $(HANDOFF_SIGNOFF) --view $(HANDOFF_CHECKS)/timing_nlss_top_view_func_slow.log \
+	  > $(HANDOFF_CHECKS)/ports.log; status=$$?; cat $(HANDOFF_CHECKS)/ports.log; [ $$status -eq 0 ] && tail -1 $(HANDOFF_CHECKS)/ports.log > $@
 
 # each check ends in FAIL for its own cause on a bad input: a truncated Liberty, a SPEF of one net, an abstract of
 # another outline with one pin, and a stream whose top cell is named otherwise
@@ -607,7 +619,7 @@ $(HANDOFF_CHECKS)/bad.txt: $(call hash,$(HANDOFF_BAD) scripts/handoff_timing.tcl
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach check,$(filter $(level)+%,$(HANDOFF_TIMING)),\
   $(HANDOFF_CHECKS)/timing_$(subst +,_,$(check)).txt) $(HANDOFF_CHECKS)/abstract_$(level).txt \
   $(HANDOFF_CHECKS)/stream_$(level).txt) \
-  $(HANDOFF_CHECKS)/bad.txt
+  $(HANDOFF_CHECKS)/ports.txt $(HANDOFF_CHECKS)/bad.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF)/manifest.txt

@@ -132,4 +132,31 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 
+# slacks at the ports named for comparison, and each clock's arrival at the view's clock pin, from which the
+# port delays count here, in ps
+if {[info exists ::env(PORTS)]} {
+  foreach clock [all_clocks] {
+    set sink [get_pins view/[get_name [lindex [get_property $clock sources] 0]]]
+    puts [format "clock %s early %.1f late %.1f" [get_name $clock] [get_property $sink arrival_min_rise] \
+      [get_property $sink arrival_max_rise]]
+  }
+  foreach port $::env(PORTS) {
+    set object [get_ports -quiet $port]
+    if {[llength $object] != 1} {
+      lappend faults "no port $port"
+      continue
+    }
+    set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+      set ends [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        lappend faults "no $delay path $side $port"
+        continue
+      }
+      set end [lindex $ends 0]
+      set start [get_full_name [get_property $end startpoint]]
+      puts "port $port $delay slack [picoseconds [$end slack]] from $start"
+    }
+  }
+}
 finish "${summary}worst setup [picoseconds $setup] ps, hold [picoseconds $hold] ps"
