@@ -215,8 +215,9 @@ operation ``test_mode`` and ``scan_en`` are 0. ``test_mode`` is static.
 Chain i runs from ``scan_in[i]`` through a share of the top's flops, starting
 with the ``reg_clk`` registers, and then through chains ``2(i mod 2)`` and
 ``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. The scan flop
-has an inverted output only, so a chain may invert the pattern. The hand-off
-gives the lengths and inversions with the top's netlist.
+has an inverted output only, so a chain may invert the pattern. The order of
+the flops in each chain, the lengths and the inversions are given in the scan
+chain files of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +372,172 @@ Keep-outs and blockages
 The hand-off LEF obstructs only where the block has shapes, and leaves gaps
 between its straps and wires. The SoC therefore covers the outline with its
 own routing blockage on M1 to M9.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff``, one folder for each level, reads every view back with the
+tool that uses it, and fails on any error. ``build/handoff/manifest.txt``
+gives the commit, the extraction settings, the scan chains, the result of each
+read-back and the checksum of each file. The figures below are from run ho1,
+``make handoff`` at 5654742 on the final layouts of run rel2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - read back
+   * - ``LEVEL.gds``
+     - the layout, with the kit's cells as instances of their own layouts; the
+       SRAM macros are empty cells, since the kit has no layout for them
+     - by KLayout: one top cell of the level's name, M1 to M6 (partition) or
+       M1 to M9 (top) with their vias and nothing above, extent equal to the die
+   * - ``LEVEL.lef``
+     - the abstract; the partition's keeps its shapes exact within 1 um of its
+       edges, as the top uses it
+     - by the layout tool against the final layout: class ``BLOCK``, size of
+       the die, every port a pin of its direction with its shapes where the
+       layout has them
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS (0.63 V, 100 C), TT and FF
+     - by the timer, as the one cell of a netlist with the level's ports, at
+       its corner; the partition's views also as the four partitions in the
+       top's netlist
+   * - ``LEVEL.v``
+     - the scan-stitched gate netlist of the final layout, without fill, decap
+       and tap cells, which have no signal pin
+     - by the timer, with the parasitics and each mode's constraints, at every
+       corner
+   * - ``LEVEL.spef``
+     - parasitics of the final layout, for every corner
+     - by the timer, with every net that has a load annotated
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the shift mode
+     - by the timer, with the netlist
+   * - ``LEVEL.scan.txt``
+     - the scan chains in order
+     - not read back; the scan shift check flushes the chains that the same
+       trace of the netlist finds
+
+The parasitics are extracted from the final layout with the kit's extraction
+rules (``rcx_patterns.rules``, whose one model serves the slow, typical and
+fast corners) and the kit's via resistances: 17.2 ohm for V1 to V3, 11.8 ohm
+for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8. Sign-off extracts in
+the same way, and in run ho1 each level's file equalled sign-off's own
+extraction of the same layout apart from its header.
+
+Each timing view is written for one corner in a session of its own, from the
+functional constraints without the input drivers, since a view would
+otherwise count the driver of the clock port into every arc. The partition's
+views hold the wires that the layout flow extracted, on which the top was laid
+out and signed off, and the top's hold the hand-off parasitics and the
+partition's view of the same corner for its four instances. The layout flow's
+extraction gives more capacitance than the hand-off parasitics: over the
+partition's nets of run ho1, 16.37 pF against 14.90 pF.
+
+The setup and hold arcs of a view include the 5% derates of the constraints,
+but its delay arcs (clock to output, and the reset inputs to the ready and
+valid outputs) do not. A trial view of the top written without the derates had
+the same delay tables, and setup constraints 25 ps smaller at
+``s_axis_tdata[0]``. The SoC must derate the delay arcs as it derates its own
+cells, as the top's sign-off derates the partition's view. The clock
+insertion delay is part of every arc that starts or ends at a clock, and the
+clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables give
+it.
+
+The hand-off constraints are the committed ones with the register named from
+whose clock arrival each clock's port delays count: the register nearest the
+mean clock arrival over the layout's registers at every corner. In run ho1
+these were ``u_sequencer.g_entry[10].data[84]$_DFF_P_`` for ``clk`` and
+``u_regs.aw_valid$_SDFF_PP0_`` for ``reg_clk`` in the top, and
+``u_window.middle_pixels[168]$_DFF_P_`` in the partition. The constraints use
+Tcl lists for these references, so they are read by a Tcl-based timer.
+
+A scan chain file has a line for each chain with its scan input, scan output,
+length and inversion (1 where ``scan_out`` carries the complement of the bit
+shifted in), followed by the chain's flops from the scan input on, one a
+line, with the position, the instance and the polarity in which the flop
+holds the bit shifted in (1 for its complement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+     - inverting
+   * - ``nlss_top``
+     - 8
+     - 2,567 or 2,568 each, 20,541 in all
+     - chains 0, 2 and 5
+   * - ``nlss_diffusion``
+     - 4
+     - 1,004 or 1,005 each, 4,018 in all
+     - chains 1 and 3
+
+The top's slow view was compared with the top's own sign-off (run rel2,
+functional mode, SS) at eight ports in run ho1. The table gives sign-off's
+slack under the port budgets of this document and the view's slack under the
+same budgets, counted from the clock arrival at sign-off's reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup, sign-off (ps)
+     - setup, view (ps)
+     - hold, sign-off (ps)
+     - hold, view (ps)
+   * - ``s_axis_tdata[0]``
+     - 188.3
+     - 188.5
+     - 98.1
+     - 97.2
+   * - ``m_axis_tready``
+     - 107.4
+     - 107.4
+     - 85.2
+     - 85.0
+   * - ``cand_ready``
+     - 160.9
+     - 161.1
+     - 95.0
+     - 94.7
+   * - ``s_axil_awaddr[7]``
+     - not compared
+     - not compared
+     - 41.6
+     - 41.5
+   * - ``m_axis_tdata[0]``
+     - 265.0
+     - 264.3
+     - 158.8
+     - 158.6
+   * - ``cand_data[0]``
+     - 303.8
+     - 303.3
+     - 172.4
+     - 172.3
+   * - ``m_axis_tvalid``
+     - 195.9 (from ``rst_n``)
+     - 191.9 (from ``rst_n``)
+     - 115.5
+     - 115.5
+   * - ``s_axil_rdata[0]``
+     - not compared
+     - not compared
+     - 131.2
+     - 130.9
+
+At every clocked port the view is within 1 ps of sign-off. The path from
+``rst_n`` to ``m_axis_tvalid`` is 4 ps longer in the view. The view is written
+by the layout tool, and a trial session of the layout tool on the same layout
+and parasitics gave that path an arrival of 296.6 ps, against 293.0 ps in
+sign-off. The
+setup slacks of ``reg_clk`` ports are not compared, since no path in
+sign-off's reports gives the late clock arrival at its reference register.
 
 Watch points
 ------------

@@ -122,8 +122,21 @@ It takes both levels from the committed files through routing, the ECO and
 the streams, runs the whole sign-off of the partition and then of the top,
 runs the own checks on the final layouts (`check-flat`, `check-scan-*`,
 `check-vt`, `check-power`, `check-ir`) and writes the hand-off views to
-`build/handoff` with their checksums. It passes only if both whole runs end
-in SIGNOFF PASS and every own check passes.
+`build/handoff`. It passes only if both whole runs end in SIGNOFF PASS and
+every own check passes.
+
+The hand-off views of both levels, from the final layouts (about four
+minutes):
+
+    make handoff
+
+It writes the stream, abstract, timing views at three corners, netlist,
+parasitics, constraints of both modes and scan chains of each level, reads
+each back with the tool that uses it, and fails on any error. It compares the
+top's slow view with the top's sign-off reports in `build/signoff`, so it
+follows the whole sign-off. The integration notes (section "Hand-off views")
+describe the views, and `build/handoff/manifest.txt` lists them with the
+commit, the checks and the checksums.
 
 The reports for the hand-off, from the outputs that `check-ir` and
 `check-power` left on the final layouts (about seven minutes):
@@ -137,9 +150,9 @@ bypass and idle runs by unit and level, with their activity windows.
 and on a missing input.
 
 Required tools: the sign-off command `signoff` (installed, with its
-configurations in `signoff/`), OpenROAD, Verilator, Yosys and Python 3 with
-numpy. The synthesis, layout, simulation and equivalence tools and their
-versions are in `tools/README.rst`.
+configurations in `signoff/`), OpenROAD, OpenSTA, KLayout with its Python
+module, Verilator, Yosys and Python 3 with numpy. The synthesis, layout,
+simulation and equivalence tools and their versions are in `tools/README.rst`.
 
 ## Layout of the repository
 
