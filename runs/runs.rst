@@ -265,6 +265,17 @@ files made the run.
      - 0, DRC 0 beyond stock
      - equal to te1
      - `Top: flat timing and the port ECO`_
+   * - ho1
+     - 5654742
+     - both
+     - hand-off views of rel2's layouts, 22 read-back checks passed
+     - +107.2
+     - 0
+     - +7.7
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - equal to rel2
+     - `Hand-off views`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -273,3 +284,4 @@ files made the run.
 .. include:: nlss_diffusion_first_signoff.rst
 .. include:: nlss_top_back_end.rst
 .. include:: nlss_top_flat_eco.rst
+.. include:: handoff_views.rst
