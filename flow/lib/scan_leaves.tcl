@@ -27,11 +27,19 @@ proc scan_next {net} {
   return NULL
 }
 
-# the input that ends a chain: the end pin or port itself, or the first of the buffers that drive it
+# the input that ends a chain: the end pin or port itself, or the first of the buffers that drive it alone;
+# a buffer that also drives logic stays where it is
 proc chain_end {net end} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} break
     set end [$inst findITerm A]
     set net [$end getNet]
   }
