@@ -622,7 +622,7 @@ HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach check,$(filter $(
   $(HANDOFF_CHECKS)/ports.txt $(HANDOFF_CHECKS)/bad.txt
 
 .PHONY: handoff
-handoff: $(HANDOFF)/manifest.txt
+handoff: $(HANDOFF)/manifest.txt reports
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 	@( echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')"; \
 	  $(foreach level,$(HANDOFF_LEVELS),echo "parasitics $(level): $$(cat $(BUILD)/$(level)/handoff.spef.txt), for the slow, typical and fast corners";) \
@@ -765,11 +765,12 @@ report_power = $(PYTHON) scripts/report_power.py $(foreach run,$(REPORT_RUNS),$(
   --bypass-limit $(BYPASS_POWER_LIMIT) --out $(2)/power.txt --excerpt $(REPORTS_WORK)/$(notdir $(2))_power.txt
 
 .PHONY: reports reports-bad
-reports: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt)
+reports: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(HANDOFF)/manifest.txt
 	@mkdir -p $(REPORTS)
 	@$(call timed,$(call report_ir,$(IR)/check.log,$(REPORTS)),report_ir,reports)
 	@$(call timed,$(call report_power,$(REPORTS_WORK)/workload/units.txt,$(REPORTS)),report_power,reports)
 	@cat $(REPORTS_WORK)/reports_ir.txt $(REPORTS_WORK)/reports_power.txt > $(REPORTS_WORK)/excerpt.txt
+	@cd $(HANDOFF) && sha256sum reports/* > reports.sha256
 
 # a line that the generators cannot read, and an input that is not there, must each end in FAIL
 reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REPORT_BAD_CHECK) $(REPORT_BAD_UNITS)
@@ -778,6 +779,7 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_ir,$(IR)/no_such.log,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_missing.log,report ir,missing)
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
+
 # hold buffers of each routed level by path class: the worst path through each tree of them, its clock
 # terms, and its slack with the buffers taken out, at the fast corner
 HOLD := $(BUILD)/hold

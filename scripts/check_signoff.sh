@@ -45,11 +45,14 @@ step signoff_top whole_run signoff-nlss_top nlss_top
 step flat make check-flat
 step scan make CHECK_STAGE=final CHECKS=build/checks_final check-scan-nlss_diffusion check-scan-nlss_top
 step threshold make CHECK_STAGE=final check-vt
+step hold_classes make hold-classes
 step power make CHECK_STAGE=final POWER=build/power_final check-power
 step ir_combined make check-ir check-ir-bad
 
-# hand-off views with their checksums
+# hand-off views, each read back, and the IR and power reports, with their checksums; the reports'
+# generators must fail on bad inputs
 step handoff make handoff
+step reports_bad make reports-bad
 
 echo "checks:$failures"
 echo "$passed passed, $failed failed"
