@@ -97,3 +97,28 @@ hold = { scan_en = 0, "u_diffusion*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement; the RTL declares the scan ports and ties the outputs low"
+
+# bad inputs of the bench's register, strobe and k checks, each caught by the run named
+[[fault]]
+patch = "tests/cases/bench_faults/port_reset_state.patch"
+fails = "bench:run/test=reset_reg,seed=2"
+
+[[fault]]
+patch = "tests/cases/bench_faults/control_strobe.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+patch = "tests/cases/bench_faults/shift_strobe.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+patch = "tests/cases/bench_faults/camera4_frame_start.patch"
+fails = "bench:run/test=cameras"
+
+[[fault]]
+patch = "tests/cases/bench_faults/reciprocal_bin3.patch"
+fails = "bench:run/test=cameras"
+
+[[fault]]
+patch = "tests/cases/bench_faults/reciprocal_bin2.patch"
+fails = "bench:run/test=cameras"
