@@ -7,18 +7,18 @@ nlss_diffusion,bench_idle_to_ns,17974
 nlss_diffusion,bench_pass_cycles,204897
 nlss_diffusion,bench_pass_from_ns,100.788
 nlss_diffusion,bench_pass_to_ns,182048
-nlss_diffusion,cell_area_um2,2932.05
+nlss_diffusion,cell_area_um2,2904.89
 nlss_diffusion,core_area_um2,12546.7
 nlss_diffusion,die_area_um2,13064.7
 nlss_diffusion,excepted_endpoints,0
 nlss_diffusion,exceptions,2
-nlss_diffusion,hold_slack_ns,0.009176
+nlss_diffusion,hold_slack_ns,0.00972
 nlss_diffusion,period_ns,0.8889
-nlss_diffusion,power_mw,51.2805
-nlss_diffusion,setup_slack_ns,0.024418
+nlss_diffusion,power_mw,51.348
+nlss_diffusion,setup_slack_ns,0.032012
 nlss_diffusion,synth_cells,15853
 nlss_diffusion,timed_endpoints,17510
-nlss_diffusion,wire_length_um,102952
+nlss_diffusion,wire_length_um,111060
 nlss_top,bench_bypass_from_ns,129.204
 nlss_top,bench_bypass_to_ns,1026.08
 nlss_top,bench_cycles,204897
@@ -27,16 +27,16 @@ nlss_top,bench_idle_to_ns,17974
 nlss_top,bench_pass_cycles,204897
 nlss_top,bench_pass_from_ns,100.788
 nlss_top,bench_pass_to_ns,182048
-nlss_top,cell_area_um2,3056.57
+nlss_top,cell_area_um2,2838.23
 nlss_top,core_area_um2,78326.7
 nlss_top,die_area_um2,79599.6
 nlss_top,excepted_endpoints,104
 nlss_top,exceptions,11
-nlss_top,hold_slack_ns,0.00767
+nlss_top,hold_slack_ns,0.008374
 nlss_top,max_delays_ns,12.6667
 nlss_top,period_ns,0.8889
-nlss_top,power_mw,251.032
-nlss_top,setup_slack_ns,0.107232
+nlss_top,power_mw,251.183
+nlss_top,setup_slack_ns,0.054862
 nlss_top,synth_cells,12641
-nlss_top,timed_endpoints,19969
-nlss_top,wire_length_um,200800
+nlss_top,timed_endpoints,20091
+nlss_top,wire_length_um,188755
