@@ -337,6 +337,25 @@ check-xprop-$(1):
 endef
 $(foreach design,$(DESIGNS),$(eval $(call xprop_rules,$(design))))
 
+# clock gates against the bench's runs: the partitions' root gates closed without a pass that enables them,
+# every root gate open through the core reset and its hold, and each partition's fine gates open while its
+# reset acts. The rules are bound into the design here, since sign-off's bench stays outside it.
+GATING_RUNS := idle bypass frame reset_core reset_both
+GATING_PLUSARGS_reset_core := +seed=1
+GATING_PLUSARGS_reset_both := +seed=3
+gating_sources = $(RTL_nlss_top) $(MACRO_MODELS) $(BENCH_FILES) tests/gating/nlss_gate_rules.sv \
+  +test=$(1) $(GATING_PLUSARGS_$(1)) +period_ns=$(BENCH_PERIOD_NS)
+gating_run = $(call four_state_sim,nlss_tb,$(call gating_sources,$(1)),$(RTL_CELL_MODELS),$(CHECKS)/gating/$(1))
+.PHONY: check-gating
+check-gating: $(addprefix check-gating-,$(GATING_RUNS))
+define gating_rules
+.PHONY: check-gating-$(1)
+check-gating-$(1):
+	@mkdir -p $(CHECKS)/gating
+	@$$(call timed,$$(call verdict,$$(call gating_run,$(1)),$(CHECKS)/gating/$(1).log,gating $(1)),gating_$(1),checks)
+endef
+$(foreach run,$(GATING_RUNS),$(eval $(call gating_rules,$(run))))
+
 # scan shift: chain lengths and inversions traced in the netlist, then a random pattern through every chain.
 # The top's netlist takes the partition as a cell, so its run also reads the partition's netlist.
 SCAN_CHAINS_nlss_diffusion := 4

@@ -39,6 +39,7 @@ step floorplan make check-floorplan
 step scan make check-scan-nlss_diffusion check-scan-nlss_top
 step threshold make check-vt
 step reset_four_state make check-xprop
+step clock_gating make check-gating
 
 # sign-off's early checks on each placed level
 step early_partition make early-nlss_diffusion

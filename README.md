@@ -109,7 +109,7 @@ The landing gate, which `.ci/run` calls:
 
 It checks the model's cases, runs sign-off's function checks and coverage on
 the RTL, places both levels, proves the placed partition equal to its RTL,
-runs the floorplan, scan, threshold and four-state checks and sign-off's
+runs the floorplan, scan, threshold, four-state and clock-gating checks and sign-off's
 early runs, and ends with a count of passed and failed checks. `make all`
 builds every level through placement.
 
