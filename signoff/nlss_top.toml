@@ -122,3 +122,19 @@ fails = "bench:run/test=cameras"
 [[fault]]
 patch = "tests/cases/bench_faults/reciprocal_bin2.patch"
 fails = "bench:run/test=cameras"
+
+# bad inputs of the own gating check, which binds its rules into the design beside the bench's runs
+[[fault]]
+patch = "tests/cases/bench_faults/root_gate_free.patch"
+command = "make check-gating"
+says = "partition clock with no pass"
+
+[[fault]]
+patch = "tests/cases/bench_faults/root_gate_hold.patch"
+command = "make check-gating"
+says = "root gate closed in the reset hold"
+
+[[fault]]
+patch = "tests/cases/bench_faults/fine_gate_reset.patch"
+command = "make check-gating"
+says = "fine gate closed in a partition reset"
