@@ -23,9 +23,11 @@ First review of the plan
      - high
      - Root gates closed during reset leave partitions, histogram and
        detector without a clock edge, so their flops keep power-up state.
-     - Every gate is held open while the core reset is asserted and for 8
-       cycles after; the minimum ``rst_n`` length counts them.
-     - four-state reset simulation; ``bypass``
+     - Every root gate is held open while the core reset is asserted and
+       for 8 cycles after, and each fine gate of a partition while the
+       partition's reset is asserted; the minimum ``rst_n`` length counts
+       them.
+     - four-state reset simulation; ``bypass``; ``make check-gating``
    * - R2
      - high
      - Five SRAMs of 42 um do not fit under two partitions.
@@ -228,3 +230,90 @@ Review of the changed plan
      - Macro timing figures are marked as estimates; sign-off derates the
        typical-only views by 10%.
      - sign-off timing
+
+Findings on the first signed-off design
+---------------------------------------
+
+The design first signed off in run rel2 was read against its own reports:
+the share of hold buffers, the mutants that survived, the lines and branches
+that no run reached, and the reference of the IR figures. The figures of the
+fixes come from the release run rel3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - Hold repair added 2,860 buffers to the top (16% of its cells) and
+       815 to the partition. The estimates before the detailed route priced
+       the core tree 20 to 30 ps slower than extraction, so the register
+       port's tree looked early, and scan chains stitched before the tree
+       crossed clock leaves.
+     - Chains ordered again by clock leaf once the tree stands; hold
+       repaired only on the extracted wires after the detailed route, with
+       delay cells. 481 hold buffers remain in the top and 522 in the
+       partition. The largest classes are the top's input ports and the
+       partition's line buffer inputs.
+     - ``make hold-classes``; run record "Hold repair at its causes"
+   * - F2
+     - high
+     - The first ordering by clock leaf moved a chain's end onto a buffer
+       that also drove logic, and changed 14 candidate registers of the
+       detector.
+     - Only buffers that drive the chain alone are moved.
+     - sign-off's equivalence, RTL and gate-level checks of the top
+   * - F3
+     - high
+     - A partition's root gate stuck open (``partition_enable`` at 1) lets
+       its tree run in idle and bypass, against the idle rule, and no bench
+       run sees it.
+     - The gating check binds the rule into the design beside the idle,
+       bypass and frame runs: no partition clock without a pass that
+       enables it.
+     - ``make check-gating``; bad input ``root_gate_free``
+   * - F4
+     - high
+     - A gate closed in the 8 cycles after a core reset, or a fine gate
+       whose enable loses its reset term, breaks R1, and no bench run sees
+       it. R1 and the specification also claimed the 8 cycles for every
+       fine gate, which the RTL does not do and no register needs.
+     - The gating check holds every root gate open through the core reset
+       and 8 cycles after, and every fine gate of the partitions open while
+       their reset acts. The specification states the rule as built.
+     - ``make check-gating``; bad inputs ``root_gate_hold`` and
+       ``fine_gate_reset``
+   * - F5
+     - medium
+     - Mutants of the gradient clamp bit, the top-row zeroing and the
+       partition's drop of pixels without ``tuser`` survived.
+     - None can be shown by an input within the specification: bit 4 of
+       the scaled gradient never decides its compare with 4095, the
+       replicated row already gives row 0 a zero difference upwards, and
+       the router drops every beat before a pass's ``tuser``. The survivors
+       are listed with their reasons in the README, and the specification
+       says what the last two are for.
+     - mutant runs of both levels at 1b3bd5a
+   * - F6
+     - low
+     - No run wrote a register with partial strobes, loaded camera 4's k at
+       a frame start or took the histogram's reciprocal for bins 2 and 3.
+     - Writes without strobe bit 0 to ``CONTROL``, ``DET_SHIFT`` and
+       ``K_CAM2``; the cameras case ends with frame starts of camera 4 on k
+       bin 3 and camera 2 on bin 2.
+     - ``crossing``, ``cameras``; bad inputs ``control_strobe``,
+       ``shift_strobe``, ``camera4_frame_start``, ``reciprocal_bin2`` and
+       ``reciprocal_bin3``
+   * - F7
+     - low
+     - The specification gave IR drop as a percentage without its
+       reference.
+     - Drops are shares of the typical corner's 0.7 V, as sign-off measures
+       them, and the combined worst case is also given against the slow
+       corner's 0.63 V for the chip's budget.
+     - ``check-ir`` (rel3)

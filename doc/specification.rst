@@ -186,6 +186,12 @@ level at the clamped position::
 The output word is ``{g(r,c), L'(r,c)}``. The partition's output image has
 the input's size.
 
+Two parts of the partition change no result for inputs within this
+specification, and are kept so that the partition stands on its own. In
+output row 0 the update takes the difference to the row above as 0, which
+the replicated row gives anyway. While idle, the partition drops an input
+pixel that does not start a pass, which the router never sends.
+
 Squared gradient. With recompute set, the partition outputs ``grad_sq`` of
 every image pixel once on ``grad_data`` with ``grad_valid``, in raster
 order. With recompute clear, ``grad_valid`` stays low.
@@ -369,9 +375,12 @@ between the domains, and a register-port reset alone clears neither.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Each is
 asserted asynchronously and released through a synchronizer
-(``nlss_reset_sync``, two stages). Flops reset synchronously. Every root and
-fine clock gate is held open while the synchronized core reset is asserted
-and for 8 cycles after its release.
+(``nlss_reset_sync``, two stages). Flops reset synchronously. The six root
+clock gates (the four partitions, the histogram and the detector) are held
+open while the synchronized core reset is asserted and for 8 cycles after
+its release. Each fine gate of a partition is held open while the
+partition's registered reset is asserted. The top's fine gates without a
+reset term clock only registers without a reset.
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +403,12 @@ and for 8 cycles after its release.
        it is asserted. The running pass, the queued descriptors and the
        values kept in the core (k, counts) go on.
 
-A port never accepts a transfer while the logic behind it is in reset. Each
-ready output is cut after its boundary flop by the asynchronously asserted
-reset of its own domain: ``s_axis_tready`` by ``rst_n``, and
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` by
-``reg_rst_n``. The register port lowers its write readies in its own domain,
+A port never accepts or offers a transfer while the logic behind it is in
+reset. Each ready and valid output is cut after its boundary flop by the
+asynchronously asserted reset of its own domain: ``s_axis_tready``,
+``m_axis_tvalid`` and ``cand_valid`` by ``rst_n``, and ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` by ``reg_rst_n``. The register port lowers its write readies in its own domain,
 from the synchronized core reset, while the core is in reset. A write that
 the register port accepted before a core reset alone gets its response, with
 SLVERR where its effect in the core was lost (a descriptor push or a
