@@ -276,6 +276,28 @@ files made the run.
      - 0, DRC 0 beyond stock
      - equal to rel2
      - `Hand-off views`_
+   * - rec1
+     - ace5754
+     - both
+     - clean checkout, ``make signoff`` writing the record (SIGNOFF PASS at both levels, own checks passed)
+     - +32.0 (partition), +54.9 (top)
+     - 0
+     - +9.7, +8.4
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - 7,164 um2, 57%; 58,632 um2, 75%
+     - `Hold repair at its causes`_
+   * - rel3
+     - 10e234d
+     - both
+     - clean checkout, ``make signoff`` with the release bars (RELSTEPS)
+     - +32.0 (partition), +54.9 (top)
+     - 0
+     - +9.7, +8.4
+     - none (global route)
+     - 0, DRC 0 beyond stock
+     - equal to rec1
+     - `Hold repair at its causes`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -285,3 +307,4 @@ files made the run.
 .. include:: nlss_top_back_end.rst
 .. include:: nlss_top_flat_eco.rst
 .. include:: handoff_views.rst
+.. include:: hold_at_cause.rst
