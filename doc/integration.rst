@@ -10,8 +10,8 @@ the constraints of both modes, and the partition's Liberty views. The ports
 and registers are specified in the interface specification (section "Top
 ports" and the sections after it).
 
-Measured figures come from run rel2, ``make signoff`` from a clean checkout
-at commit 72c37c7, and each names its run. Positions are in um from the
+Measured figures come from run rel3, ``make signoff`` from a clean checkout
+at commit 10e234d, and each names its run. Positions are in um from the
 block's south-west corner, with the block placed R0.
 
 Pins
@@ -29,32 +29,31 @@ floorplan allows the group.
    * - ports
      - edge
      - layer
-     - span (run rel2)
+     - span (run rel3)
      - region
      - clock, budget outside the block
    * - ``rst_n``, ``reg_rst_n``
      - west
      - M4
-     - 2.028 and 2.796
+     - 2.028 and 2.700
      - 2.00 to 205.09
      - asynchronous assertion (see Resets)
    * - ``reg_clk``, ``clk``
      - west
      - M4
-     - 10.668 and 22.380
+     - 10.860 and 22.860
      - 2.00 to 205.09
      -
    * - ``s_axil_*``, ``irq``
      - west
      - M4
-     - 2.220 to 28.908 (109 pins), 34.956 to 35.052 (2), 204.396 to
-       204.492 (2)
+     - 2.220 to 29.580 (110 pins), 35.340 to 35.436 (2), 204.396 (1)
      - 2.00 to 205.09
      - ``reg_clk``, 900 ps of 1,777.8 ps
    * - ``test_mode``, ``scan_en``
      - west
      - M4
-     - 2.124 and 18.924
+     - 2.124 and 19.596
      - 2.00 to 205.09
      - static in each mode (see Scan)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -72,21 +71,22 @@ floorplan allows the group.
    * - ``m_axis_*``
      - south
      - M5
-     - 313.260 to 324.492
+     - 313.164 to 324.588
      - 301.97 to 359.24
      - ``clk``, 400 ps
    * - ``cand_*``
      - south
      - M5
-     - 372.780 to 379.500
+     - 372.684 to 379.692
      - 372.49 to 382.37
      - ``clk``, 350 ps
 
-The two register-port pins at 34.956 and 35.052 um are ``s_axil_bresp[0]``
-and ``s_axil_rresp[0]``, which are always 0. The two at the north end of the
-west edge are ``s_axil_araddr[1:0]``, which the block ignores. Like the other
-ignored inputs (``s_axil_awaddr[1:0]``, ``s_axil_awprot``, ``s_axil_arprot``,
-``s_axis_tlast``) they must still be driven. Within a group the bits are not
+The two register-port pins at 35.340 and 35.436 um are ``s_axil_bresp[0]``
+and ``s_axil_rresp[0]``, which are always 0. The one at the north end of the
+west edge is ``s_axil_araddr[0]``, which the block ignores. Like the other
+ignored inputs (``s_axil_araddr[1]``, ``s_axil_awaddr[1:0]``,
+``s_axil_awprot``, ``s_axil_arprot``, ``s_axis_tlast``) it must still be
+driven. Within a group the bits are not
 in bus order, so the SoC takes each pin's position from the hand-off LEF.
 
 Every budget counts from the mean clock arrival at the block's registers (see
@@ -116,8 +116,8 @@ Clocks
 The two clocks are synchronous, and the block has no synchronizer between
 them. Its timing takes the edges of both pins as coincident, with 25 ps of
 setup and 8 ps of hold uncertainty. Skew that the SoC leaves between the two
-pins is not budgeted. In run rel2 no path had less than 7.08 ps of hold
-slack at FF, timed flat over both levels, so a skew below 7 ps in either
+pins is not budgeted. In run rel3 no path had less than 5.51 ps of hold
+slack at FF, timed flat over both levels, so a skew below 5 ps in either
 direction keeps every crossing met. A larger one needs the crossings timed
 with it. ``reg_clk`` must not stop while ``clk`` runs with the register
 port in use.
@@ -136,26 +136,41 @@ that face the block.
      - FF
      - run
    * - ``clk``, the top's registers
-     - 355.9 ps
-     - 274.2 ps
-     - 230.4 ps
-     - rel2, sign-off of ``nlss_top``
+     - 320.2 ps
+     - 250.9 ps
+     - 214.3 ps
+     - rel3, sign-off of ``nlss_top``
    * - ``reg_clk``, the top's registers
-     - 381.4 ps
-     - 282.3 ps
-     - 229.5 ps
-     - rel2, sign-off of ``nlss_top``
+     - 343.2 ps
+     - 253.2 ps
+     - 204.6 ps
+     - rel3, sign-off of ``nlss_top``
    * - ``clk``, the registers of both levels
-     - 344.1 ps
+     - 315.9 ps
      - not run
-     - 220.1 ps
-     - rel2, flat timing
+     - 206.5 ps
+     - rel3, flat timing
+   * - ``clk`` of ``nlss_diffusion``, its own registers
+     - 147.4 ps
+     - 110.5 ps
+     - 91.5 ps
+     - rel3, sign-off of ``nlss_diffusion``
 
-The port registers of ``clk`` lie within 16.6 ps of their mean at SS, and
-those of ``reg_clk`` within 3.5 ps (run rel2), against a limit of 5% of the
-period. The partitions' registers hang on their own trees, 146.9 ps at SS
-behind each partition's ``clk`` pin (run rel2), and count in the flat row
-only.
+The port registers of ``clk`` lie within 14.0 ps of their mean at SS, and
+those of ``reg_clk`` within 1.6 ps (run rel3), against a limit of 5% of the
+period. The partitions' registers hang on their own trees behind each
+partition's ``clk`` pin, and count in the flat row only.
+
+Timed flat, the mean that the port budgets count from lies 4.3 ps earlier at
+SS and 7.8 ps earlier at FF than the top's own (run rel3), so an input port
+of ``clk`` has less hold slack flat than in the top's sign-off. The layout
+flow repairs hold on the extracted wires after the detailed route, with a
+margin of 5 ps in the top and 8 ps in the partition. An ECO stage on the
+routed top then gives every input port of ``clk`` with less than 20 ps of
+hold slack at FF one more buffer, and fails if a port stays below 20 ps. In
+run rel3 every such port had at least 22 ps at this stage, and the ECO added
+no buffer. The worst input port timed flat was ``s_axis_tdata[14]``, with
++5.51 ps of hold slack at FF (run rel3).
 
 Resets
 ------
@@ -214,7 +229,9 @@ operation ``test_mode`` and ``scan_en`` are 0. ``test_mode`` is static.
 
 Chain i runs from ``scan_in[i]`` through a share of the top's flops, starting
 with the ``reg_clk`` registers, and then through chains ``2(i mod 2)`` and
-``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. The scan flop
+``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. Within each
+level the flops of a chain are ordered by clock leaf once the clock tree is
+built, so that most shift hops stay inside one leaf. The scan flop
 has an inverted output only, so a chain may invert the pattern. The order of
 the flops in each chain, the lengths and the inversions are given in the scan
 chain files of the hand-off views.
@@ -231,7 +248,7 @@ chain files of the hand-off views.
      - 5
      - 6
      - 7
-   * - flops (run rel2)
+   * - flops (run rel3)
      - 2,567
      - 2,568
      - 2,567
@@ -240,7 +257,7 @@ chain files of the hand-off views.
      - 2,567
      - 2,568
      - 2,568
-   * - inverting (run rel2)
+   * - inverting (run rel3)
      - yes
      - no
      - yes
@@ -252,9 +269,9 @@ chain files of the hand-off views.
 
 The longest chain needs 2,568 shift cycles, 25.7 us at 100 MHz. In shift,
 every port has 4 ns of the 10 ns period outside the block, counted from the
-mean clock arrival, with minimum delays of 0. In run rel2 the shift mode had
-5,618.5 ps of setup slack at SS and 7.7 ps of hold slack at FF, and 5,613.4
-ps and 7.1 ps timed flat over both levels.
+mean clock arrival, with minimum delays of 0. In run rel3 the shift mode had
+5,591.3 ps of setup slack at SS and 8.4 ps of hold slack at FF, and 5,563.3
+ps and 5.5 ps timed flat over both levels.
 
 ``scan_en`` reaches every scan flop and the test input of every clock gate.
 The constraints hold it at 1 in shift and at 0 in the functional mode, so a
