@@ -289,7 +289,7 @@ and their vias down to M9 belong to the SoC. Each pad lands on the M9 straps
 of its own supply under it, four VDD straps or three VSS straps for a 16 um
 pad. The block's layout ends at M9, and the sign-off feeds it at 192 VDD and
 144 VSS points on those straps. The straps below are those of the final DEF
-of run rel2.
+of run rel3.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ of run rel2.
      - straps 0.544 um wide at a 5.32 um pitch over the whole block, down to
        the partitions' M6 supply pins, and the top's signals between them
 
-M8 and M9 carry power only, and in run rel2 neither held any signal wire. The
+M8 and M9 carry power only, and in run rel3 neither held any signal wire. The
 bump grid is fixed in block coordinates, so the block is placed R0 with the
 SoC's bumps on it.
 
@@ -316,8 +316,8 @@ at each partition's supply pins plus the partition's own worst) leaves the
 share below to the SoC, from its supply down to the M9 straps under the
 bumps. The analysis ran at the typical corner against 0.7 V, with ideal
 supplies at the feed points. The heaviest load is the workload's first pass,
-256.9 mW by the combined check at the measured load and 321.1 mW at 1.25
-times it (run rel2). It rests on the macros' power as the specification
+257.1 mW by the combined check at the measured load and 321.4 mW at 1.25
+times it (run rel3). It rests on the macros' power as the specification
 states it, so it is an estimate.
 
 .. list-table::
@@ -325,24 +325,24 @@ states it, so it is an estimate.
 
    * - rail
      - limit
-     - block's combined drop, run rel2
+     - block's combined drop, run rel3
      - left to the SoC
    * - VDD
      - 3% (21.0 mV)
-     - 2.418% (16.93 mV), at ``u_diffusion2``
-     - 0.582% (4.07 mV)
+     - 2.421% (16.95 mV), at ``u_diffusion2``
+     - 0.579% (4.05 mV)
    * - VSS
      - 3% (21.0 mV)
-     - 2.394% (16.76 mV), at ``u_diffusion3``
-     - 0.606% (4.24 mV)
+     - 2.399% (16.79 mV), at ``u_diffusion3``
+     - 0.601% (4.21 mV)
 
 Candidate link
 --------------
 
 The feature block abuts the south edge of ``nlss_top`` at its east end, so
 that its link pins meet ``cand_data[33:0]``, ``cand_valid`` and
-``cand_ready`` on M5 with no wire between. These pins span 372.780 to
-379.500 um (run rel2) on the M5 tracks at x = 0.012 + 0.048k um, at a pitch of
+``cand_ready`` on M5 with no wire between. These pins span 372.684 to
+379.692 um (run rel3) on the M5 tracks at x = 0.012 + 0.048k um, at a pitch of
 0.096 um, and the feature block's pins take the same positions bit for bit.
 Behind them, the candidate FIFO stands mirrored at the east end of the south
 strip with its pins facing a 12.96 um column at the block's east edge, which
@@ -351,8 +351,8 @@ holds the link's registers.
 The feature block has 350 ps of the 888.9 ps period outside ``nlss_top``.
 This holds its input wire and setup on ``cand_data`` and ``cand_valid``, its
 clock-to-output and wire on ``cand_ready``, and any skew between its link
-registers and the mean clock arrival of ``nlss_top`` (355.9 ps at SS and 230.4
-ps at FF behind the ``clk`` pin, run rel2). Each output sees 4 fF. The link
+registers and the mean clock arrival of ``nlss_top`` (320.2 ps at SS and 214.3
+ps at FF behind the ``clk`` pin, run rel3). Each output sees 4 fF. The link
 follows the stream rule of the interface specification (section "Top
 ports"), and ``cand_valid`` falls while ``rst_n`` is asserted.
 
@@ -375,7 +375,7 @@ Keep-outs and blockages
    * - ``nlss_top``
      - over each partition's outline, M2, M3, M4 and M6 whole, and M5 but
        for the 0.27 um row along its south pin edge (20 rectangles in the
-       final DEF of run rel2)
+       final DEF of run rel3)
      - no row within 2.16 um of a partition or strip macro, and none in the
        three channels above the strip. Each router hop's registers are held
        in a region of 30.26 x 44.28 um under its channel.
@@ -397,8 +397,8 @@ Hand-off views
 ``build/handoff``, one folder for each level, reads every view back with the
 tool that uses it, and fails on any error. ``build/handoff/manifest.txt``
 gives the commit, the extraction settings, the scan chains, the result of each
-read-back and the checksum of each file. The figures below are from run ho1,
-``make handoff`` at 5654742 on the final layouts of run rel2.
+read-back and the checksum of each file. The figures below are from the
+hand-off step of run rel3, on its final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ The parasitics are extracted from the final layout with the kit's extraction
 rules (``rcx_patterns.rules``, whose one model serves the slow, typical and
 fast corners) and the kit's via resistances: 17.2 ohm for V1 to V3, 11.8 ohm
 for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8. Sign-off extracts in
-the same way, and in run ho1 each level's file equalled sign-off's own
+the same way, and in run rel3 each level's file equalled sign-off's own
 extraction of the same layout apart from its header.
 
 Each timing view is written for one corner in a session of its own, from the
@@ -452,7 +452,7 @@ views hold the wires that the layout flow extracted, on which the top was laid
 out and signed off, and the top's hold the hand-off parasitics and the
 partition's view of the same corner for its four instances. The layout flow's
 extraction gives more capacitance than the hand-off parasitics: over the
-partition's nets of run ho1, 16.37 pF against 14.90 pF.
+partition's nets of run rel3, 17.96 pF against 16.37 pF.
 
 The setup and hold arcs of a view include the 5% derates of the constraints,
 but its delay arcs (clock to output, and the reset inputs to the ready and
@@ -466,10 +466,10 @@ it.
 
 The hand-off constraints are the committed ones with the register named from
 whose clock arrival each clock's port delays count: the register nearest the
-mean clock arrival over the layout's registers at every corner. In run ho1
-these were ``u_sequencer.g_entry[10].data[84]$_DFF_P_`` for ``clk`` and
-``u_regs.aw_valid$_SDFF_PP0_`` for ``reg_clk`` in the top, and
-``u_window.middle_pixels[168]$_DFF_P_`` in the partition. The constraints use
+mean clock arrival over the layout's registers at every corner. In run rel3
+these were ``u_router.u_output_stage.out_data[32]$_DFF_P_`` for ``clk`` and
+``u_regs.desc2[22]$_SDFFE_PP0P_`` for ``reg_clk`` in the top, and
+``u_window.middle_pixels[105]$_DFF_P_`` in the partition. The constraints use
 Tcl lists for these references, so they are read by a Tcl-based timer.
 
 A scan chain file has a line for each chain with its scan input, scan output,
@@ -494,10 +494,11 @@ holds the bit shifted in (1 for its complement).
      - 1,004 or 1,005 each, 4,018 in all
      - chains 1 and 3
 
-The top's slow view was compared with the top's own sign-off (run rel2,
-functional mode, SS) at eight ports in run ho1. The table gives sign-off's
-slack under the port budgets of this document and the view's slack under the
-same budgets, counted from the clock arrival at sign-off's reference register.
+The top's slow view was compared with the top's own sign-off (run rel3,
+functional mode, SS) at eight ports in the hand-off step of run rel3. The
+table gives sign-off's slack under the port budgets of this document and the
+view's slack under the same budgets, counted from the clock arrival at
+sign-off's reference register.
 
 .. list-table::
    :header-rows: 1
@@ -508,64 +509,64 @@ same budgets, counted from the clock arrival at sign-off's reference register.
      - hold, sign-off (ps)
      - hold, view (ps)
    * - ``s_axis_tdata[0]``
-     - 188.3
-     - 188.5
-     - 98.1
-     - 97.2
+     - 238.4
+     - 238.5
+     - not compared
+     - not compared
    * - ``m_axis_tready``
-     - 107.4
-     - 107.4
-     - 85.2
-     - 85.0
+     - 113.2
+     - 113.3
+     - not compared
+     - not compared
    * - ``cand_ready``
-     - 160.9
-     - 161.1
-     - 95.0
-     - 94.7
+     - 244.2
+     - 227.1
+     - not compared
+     - not compared
    * - ``s_axil_awaddr[7]``
      - not compared
      - not compared
-     - 41.6
-     - 41.5
+     - 42.6
+     - 42.5
    * - ``m_axis_tdata[0]``
-     - 265.0
-     - 264.3
-     - 158.8
-     - 158.6
+     - 277.2
+     - 276.4
+     - not compared
+     - not compared
    * - ``cand_data[0]``
-     - 303.8
-     - 303.3
-     - 172.4
-     - 172.3
+     - 348.0
+     - 347.3
+     - not compared
+     - not compared
    * - ``m_axis_tvalid``
-     - 195.9 (from ``rst_n``)
-     - 191.9 (from ``rst_n``)
-     - 115.5
-     - 115.5
+     - 134.9 (from ``rst_n``)
+     - 130.7 (from ``rst_n``)
+     - not compared
+     - not compared
    * - ``s_axil_rdata[0]``
      - not compared
      - not compared
-     - 131.2
-     - 130.9
+     - 132.6
+     - 132.3
 
-At every clocked port the view is within 1 ps of sign-off. The path from
-``rst_n`` to ``m_axis_tvalid`` is 4 ps longer in the view. The view is written
-by the layout tool, and a trial session of the layout tool on the same layout
-and parasitics gave that path an arrival of 296.6 ps, against 293.0 ps in
-sign-off. The
-setup slacks of ``reg_clk`` ports are not compared, since no path in
-sign-off's reports gives the late clock arrival at its reference register.
+At six of the eight compared figures the view is within 1 ps of sign-off.
+At ``cand_ready`` the view gives 17.1 ps less setup slack than sign-off, and
+the cause has not been analysed. The path from ``rst_n`` to
+``m_axis_tvalid`` is 4.2 ps longer in the view, which the layout tool writes.
+The hold slacks of the ``clk`` ports and the setup slacks of the ``reg_clk``
+ports were not compared in run rel3, since no path in sign-off's reports
+gives the clock arrival at the reference register that they need.
 
 Watch points
 ------------
 
-- Hold slack is thin. In run rel2 the top had 7.7 ps at FF and the flat
-  timing of both levels 7.1 ps, so skew between the ``clk`` and ``reg_clk``
-  pins comes straight off it.
-- The insertion delay falls from 355.9 ps at SS to 230.4 ps at FF (run rel2).
+- Hold slack is thin. In run rel3 the top had 8.4 ps at FF and the flat
+  timing of both levels 5.51 ps, at the input port ``s_axis_tdata[14]``, so
+  skew between the ``clk`` and ``reg_clk`` pins comes straight off it.
+- The insertion delay falls from 320.2 ps at SS to 214.3 ps at FF (run rel3).
   The SoC's tree must track it at each corner on the registers that face the
   block, and most closely on the candidate link.
-- The top's own drop is 1.75% against its share of 1.8% (run rel2), and the
+- The top's own drop is 1.74% against its share of 1.8% (run rel3), and the
   SoC has 0.58% left on VDD. Against the slow corner's 0.63 V instead of
   0.7 V the same millivolts are 2.69%, which would leave the SoC 0.31%. This
   was not analysed at 0.63 V.
@@ -574,13 +575,15 @@ Watch points
   SoC sets the same budgets against the clock latencies above.
 - The hand-off has no Liberty view of ``nlss_top``, so the SoC times the
   block from its netlist and SPEF with the partition's Liberty views.
+- The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
+  sign-off (run rel3).
 
 What was not checked
 --------------------
 
 - DRC ran on 164 of the top's 819 windows and 36 of the partition's 153
-  (run rel2), with the SRAMs as black boxes. Markers in the rules that stock
-  blocks also break (276,941 in 15 rules at the top) were not judged. DRC
+  (run rel3), with the SRAMs as black boxes. Markers in the rules that stock
+  blocks also break (274,774 in 16 rules at the top) were not judged. DRC
   across the block's edges, with the feature block or the SoC, was not run.
 - The kit has no LVS deck and no antenna rules. Metal and vias were traced to
   the cells' pins, and no device was extracted.
