@@ -4,22 +4,25 @@ Irtysh-NLSS release 1.0
 Release 1.0 hands over ``nlss_top``, the nonlinear scale-space and detector
 engine of the vision SoC, as a hard block in ASAP7 at 1.125 GHz, with its
 hardened partition ``nlss_diffusion`` placed four times inside it. The RTL is
-frozen at commit 46c8afd. The figures below come from run rel2, ``make
-signoff`` from a clean checkout at commit 72c37c7, and each names its run.
-The release run will replace them.
+frozen at commit 46c8afd. The figures below come from run rel3, ``make
+signoff`` with sign-off's release bars from a clean checkout at commit
+10e234d, and each names its run.
 
 Sign-off
 --------
 
-Run rel2 passed all nine steps of ``make signoff``. It built both levels
+Run rel3 passed all eleven steps of ``make signoff``. It built both levels
 from the committed files to GDS, ran the whole sign-off of each level and
-the project's own checks on the final layouts, and wrote the hand-off views.
+the project's own checks on the final layouts, and wrote the hand-off views
+and the reports.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result, run rel2
+     - result, run rel3
+   * - both levels from the committed files to their streams and views
+     - pass
    * - whole sign-off of ``nlss_diffusion``
      - SIGNOFF PASS, 28 checks passed
    * - whole sign-off of ``nlss_top``
@@ -30,18 +33,23 @@ the project's own checks on the final layouts, and wrote the hand-off views.
      - pass
    * - threshold mix of both levels
      - pass
+   * - hold buffers of both levels by path class
+     - listed, 481 in the top and 522 in the partition
    * - idle and bypass power, and the macros of idle units
      - pass
-   * - combined static drop of both levels
+   * - combined static drop of both levels, and its bad input
      - pass
-   * - hand-off views and their checksums
-     - written
+   * - hand-off views, each read back, with the IR and power reports and
+       their checksums
+     - pass, 22 read-back checks
+   * - report generators on bad inputs
+     - pass, each report fails on its bad input
 
-At both levels sign-off had no frozen view, antenna rule, rebuilt view or
-listed fault to judge, and in the partition no hardened level or bounded
-goal either. The die-area goals of both levels joined the limits after run
-rel2, so no sign-off run has judged them yet. The die areas of run rel2 lie
-within them.
+At both levels sign-off had no frozen view, antenna rule or rebuilt view to
+judge, and in the partition no hardened level or listed fault either. The
+die-area goals of both levels were judged and met. The top's fault check
+plants the bad inputs of the bench and of the clock-gating check in copies
+of the project, and each must be caught.
 
 Hand-off
 --------
@@ -68,8 +76,12 @@ Hand-off
      - functional and shift
      - functional and shift
    * - scan chains
-     -
-     - lengths and inversions, traced in the netlists
+     - each chain's flops in order, with lengths and inversions
+     - each chain's flops in order, with lengths and inversions
+   * - IR and power reports
+     - in the reports of ``nlss_top``
+     - static drop at full load by level, rail and place, and power of the
+       full, partial and idle workloads by unit and level
 
 Figures
 -------
@@ -89,72 +101,72 @@ estimates.
      - run
    * - clock, ``nlss_diffusion``
      - 888.9 ps
-     - setup +24.4 ps, hold +9.2 ps
-     - rel2
+     - setup +32.0 ps, hold +9.7 ps
+     - rel3
    * - clock, ``nlss_top``
      - 888.9 ps
-     - setup +107.2 ps, hold +7.7 ps
-     - rel2
+     - setup +54.9 ps, hold +8.4 ps
+     - rel3
    * - clock, both levels flat
      - 888.9 ps
-     - setup +24.06 ps, hold +7.08 ps
-     - rel2
+     - setup +31.82 ps, hold +5.51 ps
+     - rel3
    * - skew in the core domain
      - 100 ps
-     - 37.9 ps between related registers at SS, 49.0 ps over all
-     - rel2
+     - 27.7 ps between related registers at SS, 36.2 ps over all
+     - rel3
    * - partition insertion delay
      - about 150 ps
-     - 146.9 ps at SS
-     - rel2
+     - 147.4 ps at SS
+     - rel3
    * - port budgets
      - 400, 350 and 900 ps
      - met at both levels
-     - rel2
+     - rel3
    * - pass time, 512x384
      - 212,000 cycles
      - 204,897 cycles
-     - rel2
+     - rel3
    * - static drop, combined
      - 3% at 1.25 times the heaviest load
-     - 2.42% (1.93% at the measured load), ``u_diffusion2`` on VDD
-     - rel2
+     - 2.42% (1.94% at the measured load), ``u_diffusion2`` on VDD
+     - rel3
    * - static drop, by level
      - 1.8% top, 0.6% partition
-     - 1.75% and 0.26% at the measured load
-     - rel2
+     - 1.74% and 0.26% at the measured load
+     - rel3
    * - idle power
      - 15% of the full load's cell power
-     - 2.58% of 56.20 mW
-     - rel2
+     - 3.00% of 56.36 mW
+     - rel3
    * - bypass power
      - 60% of the full load
-     - 43.0% of 155.75 mW
-     - rel2
+     - 43.1% of 155.91 mW
+     - rel3
    * - macros of idle units
      - none enabled
      - none of 30 in idle, none of 16 in bypass
-     - rel2
+     - rel3
    * - SLVT share
      - 35%
-     - 11.9% partition, 6.1% top
-     - rel2
+     - 12.0% partition, 5.3% top
+     - rel3
    * - scan chains
      - every chain shifts
      - 8 of 2,567 to 2,568 flops, 4 of 1,004 to 1,005 in the partition
-     - rel2
+     - rel3
    * - coverage of lines and branches
      - sign-off's bar
-     - top 99.6% and 98.5%, partition 100% and 100%
-     - rel2
+     - top 100% and 99.8%, partition 100% and 100%
+     - rel3
    * - cells, placed
      - about 25,000 and 17,000 planned
-     - 17,696 partition, 18,111 top
-     - rel2
+     - 17,429 partition, 15,720 top
+     - rel3
    * - die area
      - 13,065 and 79,600 um2
      - 13,064.7 and 79,599.6 um2
-     - rel2
+     - rel3
    * - starting utilization and channels
      - 53%, 12 um
      - 53.0%, 10.26 um
@@ -164,25 +176,50 @@ estimates.
      - partition 100.0%, top 98.2%, 99.6% flat from the two
      - landing gate at 6e41704
 
-The partition came out at about 17,700 cells against the planned 25,000,
-with every unit at full size and one pixel per cycle. The top's 18,111 cells
-include 2,860 hold buffers (run rel2).
+The partition came out at about 17,400 cells against the planned 25,000,
+with every unit at full size and one pixel per cycle. The layout flow
+repairs hold on the extracted wires after the detailed route, and orders the
+scan chains by clock leaf once the clock tree is built. The top's 15,720
+cells include 481 hold buffers and the partition's 17,429 include 522 (run
+rel3). The ECO stage on the routed top buffers every input port of ``clk``
+with less than 20 ps of hold slack at FF, and in run rel3 no port needed it.
 
 Known limits
 ------------
 
-- Run rel2 judged the design by sign-off's working bars. No run with its
-  release bars has been made.
+- The bench runs ``clk`` at 888.0 ps and ``reg_clk`` at 1,776 ps, against
+  the specification's 888.9 ps and 1,777.8 ps, since the simulator's
+  precision of 1 ps rounds the half period. Sign-off times the layouts at
+  the specification's periods.
+- The candidate FIFO's macro is never enabled in the workload run, so its
+  share of the full load is only the specification's figure for a disabled
+  macro.
+- The power report assigns 10,467 cells of the top to their units by their
+  connections, since synthesis and the layout tool leave them without a unit
+  in their names (run rel3). 31 of them reach no unit.
+- The layout tool's timing views carry the constraints' derates in their
+  setup and hold arcs only, and leave them out of the delay arcs (clock to
+  output and combinational). The level above must derate those arcs as its
+  own cells.
+- The constraints hold ``scan_en`` at 1 in shift and at 0 in the functional
+  mode, so a change of ``scan_en`` is timed in neither mode.
+- The clock-gating rules (no partition root gate open without a pass that
+  enables it, every root gate open through the core reset and 8 cycles
+  after, every fine gate of a partition open while its reset acts) are held
+  by the own check ``make check-gating``, not by sign-off's bench. Sign-off's
+  mutant check therefore counts the mutants that break only these rules as
+  survivors (``partition_enable`` stuck at 1, the gate hold count stuck at 0
+  and the reset terms of fine gate enables).
 - The hand-off has no Liberty view of ``nlss_top``.
 - DRC ran on a sample of windows, 164 of the top's 819 and 36 of the
-  partition's 153, with the SRAMs as black boxes (run rel2). Markers in the
+  partition's 153, with the SRAMs as black boxes (run rel3). Markers in the
   rules that stock blocks also break were not judged.
 - The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
   the cells' pins and extracted no device.
 - The drop analysis is static, at the typical corner against 0.7 V. Dynamic
   drop and electromigration were not analysed.
-- Equivalence of the partition rests for 555 of its 12,557 compare points on
-  20,000 random cycles rather than a proof (run rel2). Both levels were
+- Equivalence of the partition rests for 554 of its 12,557 compare points on
+  20,000 random cycles rather than a proof (run rel3). Both levels were
   compared with ``scan_en`` at 0.
 - Scan was simulated in shift only. There are no test patterns and no fault
   coverage.
@@ -190,11 +227,16 @@ Known limits
 Watch points
 ------------
 
-- The top's hold repair adds 2,860 buffers (run rel2), and their cause has
-  not been analysed.
-- Hold slack at FF is 7.7 ps at the top and 7.08 ps flat (run rel2).
-- The top's drop of 1.75% leaves little room under its share of 1.8% (run
-  rel2).
+- The hold repair leaves 481 buffers in the top and 522 in the partition
+  (run rel3). The largest classes are the top's input ports (164 buffers in
+  123 trees) and, in the partition, the paths to and from the line buffers
+  (254 buffers in 252 trees).
+- Hold slack at FF is 8.4 ps at the top and 5.51 ps flat, at the input port
+  ``s_axis_tdata[14]`` (run rel3).
+- The top's drop of 1.74% leaves little room under its share of 1.8% (run
+  rel3).
+- The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
+  sign-off (run rel3), and the cause has not been analysed.
 - The flat skew is judged between registers that a timed path joins, since
   the specification does not define it further.
 - The points that concern the SoC are listed in the integration notes
