@@ -10,8 +10,8 @@ the constraints of both modes, and the partition's Liberty views. The ports
 and registers are specified in the interface specification (section "Top
 ports" and the sections after it).
 
-Measured figures come from run rel2, ``make signoff`` from a clean checkout
-at commit 72c37c7, and each names its run. Positions are in um from the
+Measured figures come from run rel3, ``make signoff`` from a clean checkout
+at commit 10e234d, and each names its run. Positions are in um from the
 block's south-west corner, with the block placed R0.
 
 Pins
@@ -29,32 +29,31 @@ floorplan allows the group.
    * - ports
      - edge
      - layer
-     - span (run rel2)
+     - span (run rel3)
      - region
      - clock, budget outside the block
    * - ``rst_n``, ``reg_rst_n``
      - west
      - M4
-     - 2.028 and 2.796
+     - 2.028 and 2.700
      - 2.00 to 205.09
      - asynchronous assertion (see Resets)
    * - ``reg_clk``, ``clk``
      - west
      - M4
-     - 10.668 and 22.380
+     - 10.860 and 22.860
      - 2.00 to 205.09
      -
    * - ``s_axil_*``, ``irq``
      - west
      - M4
-     - 2.220 to 28.908 (109 pins), 34.956 to 35.052 (2), 204.396 to
-       204.492 (2)
+     - 2.220 to 29.580 (110 pins), 35.340 to 35.436 (2), 204.396 (1)
      - 2.00 to 205.09
      - ``reg_clk``, 900 ps of 1,777.8 ps
    * - ``test_mode``, ``scan_en``
      - west
      - M4
-     - 2.124 and 18.924
+     - 2.124 and 19.596
      - 2.00 to 205.09
      - static in each mode (see Scan)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -72,21 +71,22 @@ floorplan allows the group.
    * - ``m_axis_*``
      - south
      - M5
-     - 313.260 to 324.492
+     - 313.164 to 324.588
      - 301.97 to 359.24
      - ``clk``, 400 ps
    * - ``cand_*``
      - south
      - M5
-     - 372.780 to 379.500
+     - 372.684 to 379.692
      - 372.49 to 382.37
      - ``clk``, 350 ps
 
-The two register-port pins at 34.956 and 35.052 um are ``s_axil_bresp[0]``
-and ``s_axil_rresp[0]``, which are always 0. The two at the north end of the
-west edge are ``s_axil_araddr[1:0]``, which the block ignores. Like the other
-ignored inputs (``s_axil_awaddr[1:0]``, ``s_axil_awprot``, ``s_axil_arprot``,
-``s_axis_tlast``) they must still be driven. Within a group the bits are not
+The two register-port pins at 35.340 and 35.436 um are ``s_axil_bresp[0]``
+and ``s_axil_rresp[0]``, which are always 0. The one at the north end of the
+west edge is ``s_axil_araddr[0]``, which the block ignores. Like the other
+ignored inputs (``s_axil_araddr[1]``, ``s_axil_awaddr[1:0]``,
+``s_axil_awprot``, ``s_axil_arprot``, ``s_axis_tlast``) it must still be
+driven. Within a group the bits are not
 in bus order, so the SoC takes each pin's position from the hand-off LEF.
 
 Every budget counts from the mean clock arrival at the block's registers (see
@@ -116,8 +116,8 @@ Clocks
 The two clocks are synchronous, and the block has no synchronizer between
 them. Its timing takes the edges of both pins as coincident, with 25 ps of
 setup and 8 ps of hold uncertainty. Skew that the SoC leaves between the two
-pins is not budgeted. In run rel2 no path had less than 7.08 ps of hold
-slack at FF, timed flat over both levels, so a skew below 7 ps in either
+pins is not budgeted. In run rel3 no path had less than 5.51 ps of hold
+slack at FF, timed flat over both levels, so a skew below 5 ps in either
 direction keeps every crossing met. A larger one needs the crossings timed
 with it. ``reg_clk`` must not stop while ``clk`` runs with the register
 port in use.
@@ -136,26 +136,41 @@ that face the block.
      - FF
      - run
    * - ``clk``, the top's registers
-     - 355.9 ps
-     - 274.2 ps
-     - 230.4 ps
-     - rel2, sign-off of ``nlss_top``
+     - 320.2 ps
+     - 250.9 ps
+     - 214.3 ps
+     - rel3, sign-off of ``nlss_top``
    * - ``reg_clk``, the top's registers
-     - 381.4 ps
-     - 282.3 ps
-     - 229.5 ps
-     - rel2, sign-off of ``nlss_top``
+     - 343.2 ps
+     - 253.2 ps
+     - 204.6 ps
+     - rel3, sign-off of ``nlss_top``
    * - ``clk``, the registers of both levels
-     - 344.1 ps
+     - 315.9 ps
      - not run
-     - 220.1 ps
-     - rel2, flat timing
+     - 206.5 ps
+     - rel3, flat timing
+   * - ``clk`` of ``nlss_diffusion``, its own registers
+     - 147.4 ps
+     - 110.5 ps
+     - 91.5 ps
+     - rel3, sign-off of ``nlss_diffusion``
 
-The port registers of ``clk`` lie within 16.6 ps of their mean at SS, and
-those of ``reg_clk`` within 3.5 ps (run rel2), against a limit of 5% of the
-period. The partitions' registers hang on their own trees, 146.9 ps at SS
-behind each partition's ``clk`` pin (run rel2), and count in the flat row
-only.
+The port registers of ``clk`` lie within 14.0 ps of their mean at SS, and
+those of ``reg_clk`` within 1.6 ps (run rel3), against a limit of 5% of the
+period. The partitions' registers hang on their own trees behind each
+partition's ``clk`` pin, and count in the flat row only.
+
+Timed flat, the mean that the port budgets count from lies 4.3 ps earlier at
+SS and 7.8 ps earlier at FF than the top's own (run rel3), so an input port
+of ``clk`` has less hold slack flat than in the top's sign-off. The layout
+flow repairs hold on the extracted wires after the detailed route, with a
+margin of 5 ps in the top and 8 ps in the partition. An ECO stage on the
+routed top then gives every input port of ``clk`` with less than 20 ps of
+hold slack at FF one more buffer, and fails if a port stays below 20 ps. In
+run rel3 every such port had at least 22 ps at this stage, and the ECO added
+no buffer. The worst input port timed flat was ``s_axis_tdata[14]``, with
++5.51 ps of hold slack at FF (run rel3).
 
 Resets
 ------
@@ -214,7 +229,9 @@ operation ``test_mode`` and ``scan_en`` are 0. ``test_mode`` is static.
 
 Chain i runs from ``scan_in[i]`` through a share of the top's flops, starting
 with the ``reg_clk`` registers, and then through chains ``2(i mod 2)`` and
-``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. The scan flop
+``2(i mod 2) + 1`` of ``u_diffusion<i/2>`` to ``scan_out[i]``. Within each
+level the flops of a chain are ordered by clock leaf once the clock tree is
+built, so that most shift hops stay inside one leaf. The scan flop
 has an inverted output only, so a chain may invert the pattern. The order of
 the flops in each chain, the lengths and the inversions are given in the scan
 chain files of the hand-off views.
@@ -231,7 +248,7 @@ chain files of the hand-off views.
      - 5
      - 6
      - 7
-   * - flops (run rel2)
+   * - flops (run rel3)
      - 2,567
      - 2,568
      - 2,567
@@ -240,7 +257,7 @@ chain files of the hand-off views.
      - 2,567
      - 2,568
      - 2,568
-   * - inverting (run rel2)
+   * - inverting (run rel3)
      - yes
      - no
      - yes
@@ -252,9 +269,9 @@ chain files of the hand-off views.
 
 The longest chain needs 2,568 shift cycles, 25.7 us at 100 MHz. In shift,
 every port has 4 ns of the 10 ns period outside the block, counted from the
-mean clock arrival, with minimum delays of 0. In run rel2 the shift mode had
-5,618.5 ps of setup slack at SS and 7.7 ps of hold slack at FF, and 5,613.4
-ps and 7.1 ps timed flat over both levels.
+mean clock arrival, with minimum delays of 0. In run rel3 the shift mode had
+5,591.3 ps of setup slack at SS and 8.4 ps of hold slack at FF, and 5,563.3
+ps and 5.5 ps timed flat over both levels.
 
 ``scan_en`` reaches every scan flop and the test input of every clock gate.
 The constraints hold it at 1 in shift and at 0 in the functional mode, so a
@@ -272,7 +289,7 @@ and their vias down to M9 belong to the SoC. Each pad lands on the M9 straps
 of its own supply under it, four VDD straps or three VSS straps for a 16 um
 pad. The block's layout ends at M9, and the sign-off feeds it at 192 VDD and
 144 VSS points on those straps. The straps below are those of the final DEF
-of run rel2.
+of run rel3.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +306,7 @@ of run rel2.
      - straps 0.544 um wide at a 5.32 um pitch over the whole block, down to
        the partitions' M6 supply pins, and the top's signals between them
 
-M8 and M9 carry power only, and in run rel2 neither held any signal wire. The
+M8 and M9 carry power only, and in run rel3 neither held any signal wire. The
 bump grid is fixed in block coordinates, so the block is placed R0 with the
 SoC's bumps on it.
 
@@ -299,8 +316,8 @@ at each partition's supply pins plus the partition's own worst) leaves the
 share below to the SoC, from its supply down to the M9 straps under the
 bumps. The analysis ran at the typical corner against 0.7 V, with ideal
 supplies at the feed points. The heaviest load is the workload's first pass,
-256.9 mW by the combined check at the measured load and 321.1 mW at 1.25
-times it (run rel2). It rests on the macros' power as the specification
+257.1 mW by the combined check at the measured load and 321.4 mW at 1.25
+times it (run rel3). It rests on the macros' power as the specification
 states it, so it is an estimate.
 
 .. list-table::
@@ -308,24 +325,24 @@ states it, so it is an estimate.
 
    * - rail
      - limit
-     - block's combined drop, run rel2
+     - block's combined drop, run rel3
      - left to the SoC
    * - VDD
      - 3% (21.0 mV)
-     - 2.418% (16.93 mV), at ``u_diffusion2``
-     - 0.582% (4.07 mV)
+     - 2.421% (16.95 mV), at ``u_diffusion2``
+     - 0.579% (4.05 mV)
    * - VSS
      - 3% (21.0 mV)
-     - 2.394% (16.76 mV), at ``u_diffusion3``
-     - 0.606% (4.24 mV)
+     - 2.399% (16.79 mV), at ``u_diffusion3``
+     - 0.601% (4.21 mV)
 
 Candidate link
 --------------
 
 The feature block abuts the south edge of ``nlss_top`` at its east end, so
 that its link pins meet ``cand_data[33:0]``, ``cand_valid`` and
-``cand_ready`` on M5 with no wire between. These pins span 372.780 to
-379.500 um (run rel2) on the M5 tracks at x = 0.012 + 0.048k um, at a pitch of
+``cand_ready`` on M5 with no wire between. These pins span 372.684 to
+379.692 um (run rel3) on the M5 tracks at x = 0.012 + 0.048k um, at a pitch of
 0.096 um, and the feature block's pins take the same positions bit for bit.
 Behind them, the candidate FIFO stands mirrored at the east end of the south
 strip with its pins facing a 12.96 um column at the block's east edge, which
@@ -334,8 +351,8 @@ holds the link's registers.
 The feature block has 350 ps of the 888.9 ps period outside ``nlss_top``.
 This holds its input wire and setup on ``cand_data`` and ``cand_valid``, its
 clock-to-output and wire on ``cand_ready``, and any skew between its link
-registers and the mean clock arrival of ``nlss_top`` (355.9 ps at SS and 230.4
-ps at FF behind the ``clk`` pin, run rel2). Each output sees 4 fF. The link
+registers and the mean clock arrival of ``nlss_top`` (320.2 ps at SS and 214.3
+ps at FF behind the ``clk`` pin, run rel3). Each output sees 4 fF. The link
 follows the stream rule of the interface specification (section "Top
 ports"), and ``cand_valid`` falls while ``rst_n`` is asserted.
 
@@ -358,7 +375,7 @@ Keep-outs and blockages
    * - ``nlss_top``
      - over each partition's outline, M2, M3, M4 and M6 whole, and M5 but
        for the 0.27 um row along its south pin edge (20 rectangles in the
-       final DEF of run rel2)
+       final DEF of run rel3)
      - no row within 2.16 um of a partition or strip macro, and none in the
        three channels above the strip. Each router hop's registers are held
        in a region of 30.26 x 44.28 um under its channel.
@@ -380,8 +397,8 @@ Hand-off views
 ``build/handoff``, one folder for each level, reads every view back with the
 tool that uses it, and fails on any error. ``build/handoff/manifest.txt``
 gives the commit, the extraction settings, the scan chains, the result of each
-read-back and the checksum of each file. The figures below are from run ho1,
-``make handoff`` at 5654742 on the final layouts of run rel2.
+read-back and the checksum of each file. The figures below are from the
+hand-off step of run rel3, on its final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +442,7 @@ The parasitics are extracted from the final layout with the kit's extraction
 rules (``rcx_patterns.rules``, whose one model serves the slow, typical and
 fast corners) and the kit's via resistances: 17.2 ohm for V1 to V3, 11.8 ohm
 for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8. Sign-off extracts in
-the same way, and in run ho1 each level's file equalled sign-off's own
+the same way, and in run rel3 each level's file equalled sign-off's own
 extraction of the same layout apart from its header.
 
 Each timing view is written for one corner in a session of its own, from the
@@ -435,7 +452,7 @@ views hold the wires that the layout flow extracted, on which the top was laid
 out and signed off, and the top's hold the hand-off parasitics and the
 partition's view of the same corner for its four instances. The layout flow's
 extraction gives more capacitance than the hand-off parasitics: over the
-partition's nets of run ho1, 16.37 pF against 14.90 pF.
+partition's nets of run rel3, 17.96 pF against 16.37 pF.
 
 The setup and hold arcs of a view include the 5% derates of the constraints,
 but its delay arcs (clock to output, and the reset inputs to the ready and
@@ -449,10 +466,10 @@ it.
 
 The hand-off constraints are the committed ones with the register named from
 whose clock arrival each clock's port delays count: the register nearest the
-mean clock arrival over the layout's registers at every corner. In run ho1
-these were ``u_sequencer.g_entry[10].data[84]$_DFF_P_`` for ``clk`` and
-``u_regs.aw_valid$_SDFF_PP0_`` for ``reg_clk`` in the top, and
-``u_window.middle_pixels[168]$_DFF_P_`` in the partition. The constraints use
+mean clock arrival over the layout's registers at every corner. In run rel3
+these were ``u_router.u_output_stage.out_data[32]$_DFF_P_`` for ``clk`` and
+``u_regs.desc2[22]$_SDFFE_PP0P_`` for ``reg_clk`` in the top, and
+``u_window.middle_pixels[105]$_DFF_P_`` in the partition. The constraints use
 Tcl lists for these references, so they are read by a Tcl-based timer.
 
 A scan chain file has a line for each chain with its scan input, scan output,
@@ -477,10 +494,11 @@ holds the bit shifted in (1 for its complement).
      - 1,004 or 1,005 each, 4,018 in all
      - chains 1 and 3
 
-The top's slow view was compared with the top's own sign-off (run rel2,
-functional mode, SS) at eight ports in run ho1. The table gives sign-off's
-slack under the port budgets of this document and the view's slack under the
-same budgets, counted from the clock arrival at sign-off's reference register.
+The top's slow view was compared with the top's own sign-off (run rel3,
+functional mode, SS) at eight ports in the hand-off step of run rel3. The
+table gives sign-off's slack under the port budgets of this document and the
+view's slack under the same budgets, counted from the clock arrival at
+sign-off's reference register.
 
 .. list-table::
    :header-rows: 1
@@ -491,64 +509,64 @@ same budgets, counted from the clock arrival at sign-off's reference register.
      - hold, sign-off (ps)
      - hold, view (ps)
    * - ``s_axis_tdata[0]``
-     - 188.3
-     - 188.5
-     - 98.1
-     - 97.2
+     - 238.4
+     - 238.5
+     - not compared
+     - not compared
    * - ``m_axis_tready``
-     - 107.4
-     - 107.4
-     - 85.2
-     - 85.0
+     - 113.2
+     - 113.3
+     - not compared
+     - not compared
    * - ``cand_ready``
-     - 160.9
-     - 161.1
-     - 95.0
-     - 94.7
+     - 244.2
+     - 227.1
+     - not compared
+     - not compared
    * - ``s_axil_awaddr[7]``
      - not compared
      - not compared
-     - 41.6
-     - 41.5
+     - 42.6
+     - 42.5
    * - ``m_axis_tdata[0]``
-     - 265.0
-     - 264.3
-     - 158.8
-     - 158.6
+     - 277.2
+     - 276.4
+     - not compared
+     - not compared
    * - ``cand_data[0]``
-     - 303.8
-     - 303.3
-     - 172.4
-     - 172.3
+     - 348.0
+     - 347.3
+     - not compared
+     - not compared
    * - ``m_axis_tvalid``
-     - 195.9 (from ``rst_n``)
-     - 191.9 (from ``rst_n``)
-     - 115.5
-     - 115.5
+     - 134.9 (from ``rst_n``)
+     - 130.7 (from ``rst_n``)
+     - not compared
+     - not compared
    * - ``s_axil_rdata[0]``
      - not compared
      - not compared
-     - 131.2
-     - 130.9
+     - 132.6
+     - 132.3
 
-At every clocked port the view is within 1 ps of sign-off. The path from
-``rst_n`` to ``m_axis_tvalid`` is 4 ps longer in the view. The view is written
-by the layout tool, and a trial session of the layout tool on the same layout
-and parasitics gave that path an arrival of 296.6 ps, against 293.0 ps in
-sign-off. The
-setup slacks of ``reg_clk`` ports are not compared, since no path in
-sign-off's reports gives the late clock arrival at its reference register.
+At six of the eight compared figures the view is within 1 ps of sign-off.
+At ``cand_ready`` the view gives 17.1 ps less setup slack than sign-off, and
+the cause has not been analysed. The path from ``rst_n`` to
+``m_axis_tvalid`` is 4.2 ps longer in the view, which the layout tool writes.
+The hold slacks of the ``clk`` ports and the setup slacks of the ``reg_clk``
+ports were not compared in run rel3, since no path in sign-off's reports
+gives the clock arrival at the reference register that they need.
 
 Watch points
 ------------
 
-- Hold slack is thin. In run rel2 the top had 7.7 ps at FF and the flat
-  timing of both levels 7.1 ps, so skew between the ``clk`` and ``reg_clk``
-  pins comes straight off it.
-- The insertion delay falls from 355.9 ps at SS to 230.4 ps at FF (run rel2).
+- Hold slack is thin. In run rel3 the top had 8.4 ps at FF and the flat
+  timing of both levels 5.51 ps, at the input port ``s_axis_tdata[14]``, so
+  skew between the ``clk`` and ``reg_clk`` pins comes straight off it.
+- The insertion delay falls from 320.2 ps at SS to 214.3 ps at FF (run rel3).
   The SoC's tree must track it at each corner on the registers that face the
   block, and most closely on the candidate link.
-- The top's own drop is 1.75% against its share of 1.8% (run rel2), and the
+- The top's own drop is 1.74% against its share of 1.8% (run rel3), and the
   SoC has 0.58% left on VDD. Against the slow corner's 0.63 V instead of
   0.7 V the same millivolts are 2.69%, which would leave the SoC 0.31%. This
   was not analysed at 0.63 V.
@@ -557,13 +575,15 @@ Watch points
   SoC sets the same budgets against the clock latencies above.
 - The hand-off has no Liberty view of ``nlss_top``, so the SoC times the
   block from its netlist and SPEF with the partition's Liberty views.
+- The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
+  sign-off (run rel3).
 
 What was not checked
 --------------------
 
 - DRC ran on 164 of the top's 819 windows and 36 of the partition's 153
-  (run rel2), with the SRAMs as black boxes. Markers in the rules that stock
-  blocks also break (276,941 in 15 rules at the top) were not judged. DRC
+  (run rel3), with the SRAMs as black boxes. Markers in the rules that stock
+  blocks also break (274,774 in 16 rules at the top) were not judged. DRC
   across the block's edges, with the feature block or the SoC, was not run.
 - The kit has no LVS deck and no antenna rules. Metal and vias were traced to
   the cells' pins, and no device was extracted.
