@@ -24,9 +24,9 @@ and the reports.
    * - both levels from the committed files to their streams and views
      - pass
    * - whole sign-off of ``nlss_diffusion``
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - whole sign-off of ``nlss_top``
-     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
    * - flat timing and skew of both levels, both modes, SS and FF
      - pass
    * - scan shift through every chain of the routed netlists
@@ -47,9 +47,10 @@ and the reports.
 
 At both levels sign-off had no frozen view, antenna rule or rebuilt view to
 judge, and in the partition no hardened level or listed fault either. The
-die-area goals of both levels were judged and met. The top's fault check
-plants the bad inputs of the bench and of the clock-gating check in copies
-of the project, and each must be caught.
+die-area goals of both levels were judged and met, and each level's figures
+lay within 2% of the run table (``runs/signoff.csv``, written by run rec1).
+The top's fault check plants the bad inputs of the bench and of the
+clock-gating check in copies of the project, and each must be caught.
 
 Hand-off
 --------
@@ -68,7 +69,7 @@ Hand-off
      - yes
    * - Liberty
      - slow, typical and fast
-     - none
+     - slow, typical and fast
    * - netlist and SPEF
      - yes
      - yes
@@ -170,11 +171,11 @@ estimates.
    * - starting utilization and channels
      - 53%, 12 um
      - 53.0%, 10.26 um
-     - landing gate at 6e41704
+     - landing gate at 10e234d
    * - gated flops
      - 95%
      - partition 100.0%, top 98.2%, 99.6% flat from the two
-     - landing gate at 6e41704
+     - landing gate at 10e234d
 
 The partition came out at about 17,400 cells against the planned 25,000,
 with every unit at full size and one pixel per cycle. The layout flow
@@ -210,7 +211,6 @@ Known limits
   mutant check therefore counts the mutants that break only these rules as
   survivors (``partition_enable`` stuck at 1, the gate hold count stuck at 0
   and the reset terms of fine gate enables).
-- The hand-off has no Liberty view of ``nlss_top``.
 - DRC ran on a sample of windows, 164 of the top's 819 and 36 of the
   partition's 153, with the SRAMs as black boxes (run rel3). Markers in the
   rules that stock blocks also break were not judged.
@@ -221,6 +221,10 @@ Known limits
 - Equivalence of the partition rests for 554 of its 12,557 compare points on
   20,000 random cycles rather than a proof (run rel3). Both levels were
   compared with ``scan_en`` at 0.
+- ``make check-power`` on the final layouts (``POWER=build/power_final``)
+  writes its step times to ``build/power``, which that run does not create,
+  so the shell reports that it cannot create ``times.txt`` and the times are
+  lost. The check's results are not affected.
 - Scan was simulated in shift only. There are no test patterns and no fault
   coverage.
 

@@ -439,8 +439,9 @@ The partition's tree is built of SLVT buffers. Its clock gates are sized
 and copied so that each copy drives its share of registers with no buffer
 behind it. The six line buffers are clocked two buffers below the ``clk``
 pin, about 50 ps ahead of the registers that write them, which keeps the
-hold repair at their pins small. The routed partition has 146.9 ps of mean
-insertion delay at SS with the top's pin driver, and 21.7 ps of skew.
+hold repair at their pins small. The routed partition has 147.4 ps of mean
+insertion delay at SS with the top's pin driver, and 21.6 ps of skew (run
+rel3).
 
 The top's tree is built through the root gates of the partitions, the
 histogram and the detector and through the router's enable gates, of SLVT
@@ -453,19 +454,19 @@ then hung, through a buffer of their own, on a net of their own gate's branch
 registers. The ``reg_clk`` tree waits for the ``clk`` tree behind a chain of
 delay cells at its root. Delay cells slow down more from FF to SS than a tree
 with long wires, so the chain is set to leave the least gap at either
-corner. The routed top has 381 ps of mean insertion delay at SS and 38 ps of
-skew at its registers, ``reg_clk`` 31 ps behind ``clk`` at SS and 3 ps at FF,
-and its port registers within 17 ps of the mean.
+corner. At the routed top's registers the mean clock arrival is 320.2 ps for ``clk``
+and 343.2 ps for ``reg_clk`` at SS, and 214.3 and 204.6 ps at FF. The skew is
+28.9 ps, and the port registers lie within 14.0 ps of the mean (run rel3).
 
 Timed flat, with both levels' netlists and wires, the mean arrival that the
-port budgets count from includes the partitions' registers and lies about
-9 ps earlier at FF than the top's own. The scan inputs, whose chains start
-on ``reg_clk`` registers, then had 6 ps less hold slack than at the top
-alone. An ECO stage on the routed top therefore gives every input port of
-``clk`` with less than 15 ps of hold slack at FF one more buffer. Flat, the
-design has 24.1 ps of setup slack at SS, 7.1 ps of hold slack at FF in both
-modes and 37.9 ps of skew over the ``clk`` registers of both levels (run
-te1).
+port budgets count from includes the partitions' registers and lies earlier
+at FF than the top's own, so an input port reads less hold slack flat than
+at the top alone (``s_axis_tdata[14]``: 24.0 ps at the top, 5.51 ps flat,
+run rel3). An ECO stage on the routed top therefore gives every input port
+of ``clk`` with less than 20 ps of hold slack at FF one more buffer; in run
+rel3 none needed it. Flat, the design has 31.82 ps of setup slack at SS,
+5.51 ps of hold slack at FF in both modes and 27.7 ps of skew between
+related ``clk`` registers of both levels (run rel3).
 
 Floorplan
 ---------
@@ -598,20 +599,20 @@ bump columns, so that a 16 um pad covers three or four straps of its own
 supply, and the sign-off configuration takes three feed points on each of
 them. With the straps of the first plan (1.6 um at a 10 um pitch) the
 routed top dropped 2.6% at the workload's power, each partition counting
-with the 51 mW of its own run; the denser mesh drops 1.75% against the top's
-share of 1.8%.
+with the 51 mW of its own run; the denser mesh drops 1.74% against the top's
+share of 1.8% (run rel3).
 
 The drops of the two levels add. The own check of both takes the top's drop
 at each partition's supply pins, with every partition at the heaviest one's
 load, and adds the partition's own worst drop, rail by rail. On the final
-layouts this gives 1.93% at the measured load and 2.42% at 1.25 times it,
-worst at ``u_diffusion2`` on VDD, against 3% (run te1).
+layouts this gives 1.94% at the measured load and 2.42% at 1.25 times it,
+worst at ``u_diffusion2`` on VDD, against 3% (run rel3).
 
 Every drop in this specification is a share of the typical corner's 0.7 V,
 the supply at which sign-off analyses the grid. The slow corner's supply is
 0.63 V, so the same millivolts weigh more there. Against 0.63 V the combined
-worst case at 1.25 times the load is 2.69% (13.5 mV at the measured load,
-run rel2), which is the figure for the chip's own budget at the slow corner.
+worst case at 1.25 times the load is 2.69% (13.6 mV at the measured load,
+run rel3), which is the figure for the chip's own budget at the slow corner.
 
 The partitions keep M2 to M6 to themselves. Routing blockages over each
 partition, all but the row along its pin edge, keep the top's M5 and M6
