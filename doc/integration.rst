@@ -573,10 +573,8 @@ Watch points
 - The hand-off constraints reference their port delays to the mean clock
   arrival through a procedure of the sign-off installation. Elsewhere the
   SoC sets the same budgets against the clock latencies above.
-- The hand-off has no Liberty view of ``nlss_top``, so the SoC times the
-  block from its netlist and SPEF with the partition's Liberty views.
 - The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
-  sign-off (run rel3).
+  sign-off (run rel3), so it errs on the safe side there.
 
 What was not checked
 --------------------

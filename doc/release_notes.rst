@@ -240,7 +240,8 @@ Watch points
 - The top's drop of 1.74% leaves little room under its share of 1.8% (run
   rel3).
 - The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
-  sign-off (run rel3), and the cause has not been analysed.
+  sign-off (run rel3), so it errs on the safe side there. The cause has not
+  been analysed.
 - The flat skew is judged between registers that a timed path joins, since
   the specification does not define it further.
 - The points that concern the SoC are listed in the integration notes
