@@ -457,8 +457,8 @@ partition's nets of run rel3, 17.96 pF against 16.37 pF.
 The setup and hold arcs of a view include the 5% derates of the constraints,
 but its delay arcs (clock to output, and the reset inputs to the ready and
 valid outputs) do not. A trial view of the top written without the derates,
-on the layouts of run rel2, had the same delay tables, and setup constraints 25 ps smaller at
-``s_axis_tdata[0]``. The SoC must derate the delay arcs as it derates its own
+on the layouts of run rel2, had the same delay tables, and setup constraints
+25 ps smaller at ``s_axis_tdata[0]``. The SoC must derate the delay arcs as it derates its own
 cells, as the top's sign-off derates the partition's view. The clock
 insertion delay is part of every arc that starts or ends at a clock, and the
 clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables give
