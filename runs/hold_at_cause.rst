@@ -107,16 +107,22 @@ from ``check-power`` (the idle share)::
     power, partition (mW)             51.28     51.35
     idle, share of full load          2.58%     3.00%
 
-The top's setup slack fell from +107.2 to +54.9 ps because the setup repair
-on the global routes is gone; it is still the larger of the two levels'
-figures, and flat setup, which the partition's paths decide, rose by 7.8 ps.
-Flat hold fell by 1.6 ps to +5.51 ps at FF, on an input port of the core
-clock that the ECO leaves with more than 20 ps at the level.
+The top's setup slack fell from +107.2 to +54.9 ps, mostly because the
+setup repair on the global routes is gone. It is still the larger of the two
+levels' figures, and flat setup, which the partition's paths decide, rose by
+7.8 ps. Flat hold fell by 1.6 ps to +5.51 ps at FF, on an input port of the
+core clock that the ECO leaves with more than 20 ps at the level.
 
 Idle cell power rose from 1.45 to 1.69 mW, all of it in the top's clock
-tree (1.13 to 1.38 mW in the power report of each run); the cells outside
-the tree draw the same 0.31 mW. The cause of the rise was not found, and the
-idle share of 3.00% stays far under the specification's 15%.
+tree (1.13 to 1.38 mW in the power report of each run). The cells outside
+the tree draw the same 0.31 mW. The top's tree has 362 clock gates against
+301 in rel2 (counted on a rebuild of rel2's commit through the top's final
+stage), since the tree builder made 252 copies of gates against 191. The
+top's placement changed with the partition's new abstract and timing views,
+and the copies follow the placement's clusters. Each copy is clocked whether
+it is enabled or not, so the 61 more of them, most at SLVT, are the likely
+cause of the rise. Their power was not separated in the report. The idle
+share of 3.00% stays far under the specification's 15%.
 
 By class in rec1 (worst and median slack without the buffers, ps)::
 
