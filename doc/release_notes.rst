@@ -242,6 +242,9 @@ Watch points
 - The top's slow view gives ``cand_ready`` 17.1 ps less setup slack than
   sign-off (run rel3), so it errs on the safe side there. The cause has not
   been analysed.
+- Idle cell power rose from 2.58% of the full load in rel2 to 3.00% (run
+  rel3), all of it in the top's clock tree, which now has 362 clock gates
+  against 301 (run record "Hold repair at its causes").
 - The flat skew is judged between registers that a timed path joins, since
   the specification does not define it further.
 - The points that concern the SoC are listed in the integration notes
