@@ -67,7 +67,7 @@ timer that reads SDC without Tcl cannot read them.
 The release run rel3 repeated the hand-off on its own final layouts, as the
 hand-off step of ``make signoff`` at 10e234d. It passed all 22 read-back
 checks, failed each check on its bad input, and wrote the views, the IR and
-power reports and their checksums in 622 s. The hand-off parasitics equalled
+power reports and their checksums in 705 s. The hand-off parasitics equalled
 sign-off's extraction apart from their headers, and the timer read the top's
 netlist with them at sign-off's worst setup of +54.9 ps at SS and hold of
 +8.4 ps at FF. The top's slow view came within 1 ps of sign-off at six of
@@ -78,4 +78,5 @@ the ``clk`` ports and the hold side of the ``reg_clk`` ports could be
 compared, since sign-off's reports gave no path from which the other clock
 arrivals at the reference registers can be read.
 
-Excerpt: ``runs/excerpts/make_handoff_ho1.txt``.
+Excerpts: ``runs/excerpts/make_handoff_ho1.txt`` (ho1) and
+``runs/excerpts/make_handoff_rel3.txt`` (rel3).

@@ -169,7 +169,11 @@ the partition's registers. These classes are left to the repair.
 
 A first version of the ordering moved a chain's end onto the input of a
 buffer that also drove logic, and changed 14 candidate registers of the
-detector. The trial run's whole sign-off of the top caught it in its
+detector. The whole sign-off of the top on trial run h1 caught it in its
 equivalence, RTL and gate-level checks; the landing gate checks the placed
 netlist only, before the tree. The ordering now moves only buffers that
 drive the chain alone, and the three checks pass.
+
+Excerpts: ``runs/excerpts/make_signoff_rel3.txt`` (step results, sign-off
+verdicts, flat timing, hold classes, power and drop of the release run) and
+``runs/excerpts/mutants_1b3bd5a.txt``.

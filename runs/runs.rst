@@ -290,7 +290,7 @@ files made the run.
    * - rel3
      - 10e234d
      - both
-     - clean checkout, ``make signoff`` with the release bars (RELSTEPS)
+     - clean checkout, ``make signoff`` with the release bars (11 of 11 steps passed, 131 minutes)
      - +32.0 (partition), +54.9 (top)
      - 0
      - +9.7, +8.4

@@ -9,19 +9,19 @@ diffusion partition, `nlss_diffusion`, hardened once and placed four times.
 
 ![routed top](doc/images/nlss_top_routed.png)
 
-The design is signed off at the requirements' targets. `make signoff` from a
-clean checkout at 72c37c7 (run rel2, 112 minutes) took both levels from the
-committed files to GDS, gave SIGNOFF PASS in the whole sign-off run of the
-partition and of the top, and passed every own check that the sign-off
-command does not make: flat timing and skew across both levels, the combined
-IR drop, the idle and bypass power rules, scan shift through the routed
-netlists and the threshold mix. Nothing is pending (`signoff/pending` does
-not exist). The layouts of rel2 are equal to those of te1, apart from the
-time stamps in the streams.
+Release 1.0 is signed off at the requirements' targets. `make signoff` from
+a clean checkout at commit 10e234d (run rel3, 131 minutes) took both levels
+from the committed files to GDS, gave SIGNOFF PASS in the whole sign-off run
+of the partition and of the top with the release bars (`--release`), and
+passed every own check that the sign-off command does not make: flat timing
+and skew across both levels, scan shift through the routed netlists, the
+threshold mix, the power rules, the combined IR drop, the hand-off views and
+the report generators. Nothing is pending (`signoff/pending` does not exist).
+The release notes (`doc/release_notes.rst`) list what is handed over, the
+known limits and the watch points. Later commits change documents only.
 
-RTL freeze is declared at commit 46c8afd: `rtl/` and the file lists in
-`designs/` have not changed since. A later RTL change needs a reason from a
-report, a review row or a failing test. The outlines are frozen in the flow:
+The RTL is frozen at commit 46c8afd. The outlines are frozen in the flow and
+stand as goals in the specification's limits:
 
 | level | die (um) | die area (um2) | core (um) |
 |---|---|---|---|
@@ -32,74 +32,76 @@ report, a review row or a failing test. The outlines are frozen in the flow:
 
 Each row names the run that gave its figure; runs are listed with their
 commits in `runs/runs.rst`. Sign-off figures are setup at SS and hold at FF
-on extracted wires; placement figures have ideal clocks.
+on extracted wires.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | rel2, te1 |
-| clock, partition | 888.9 ps | setup +24.4 ps, hold +9.2 ps, TNS 0 | rel2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | rel2 |
-| clock, top | 888.9 ps | setup +107.2 ps, hold +7.7 ps, every mode and corner | rel2 |
-| clock, flat | 888.9 ps | setup +24.06 ps at SS, hold +7.08 ps at FF, both modes | rel2 (`check-flat`) |
-| skew in the core domain | 100 ps | flat 37.9 ps at SS between related registers (49.0 ps over all); partition 21.7 ps, top 38 ps by level | rel2 (`check-flat`) |
-| partition insertion delay | about 150 ps | 146.9 ps at SS | rel2 |
-| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | bench `workload` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rel3 |
+| clock, partition | 888.9 ps | setup +32.0 ps, hold +9.7 ps, TNS 0 | rel3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | rel3 |
+| clock, top | 888.9 ps | setup +54.9 ps, hold +8.4 ps, every mode and corner | rel3 |
+| clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.51 ps at FF, both modes | rel3 (`check-flat`) |
+| skew in the core domain | 100 ps | flat 27.7 ps at SS between related registers (36.2 ps over all); partition 21.6 ps, top 28.9 ps by level | rel3 |
+| partition insertion delay | about 150 ps | 147.4 ps at SS | rel3 |
+| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel3 (bench `workload`) |
 | partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
-| starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` (`check-floorplan`) |
-| channels | at most 12 um | 10.26 um | `make ci` (`check-floorplan`) |
-| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (1.93% at the measured load, u_diffusion2 on VDD); partition 0.26% and top 1.75% by level at the measured load | rel2 (`check-ir`) |
-| idle power | at most 15% of full-load cell power | 2.58% | rel2 (`check-power`) |
-| bypass power | at most 60% of full load | 43.0% | rel2 |
-| idle macros | none enabled in idle and bypass runs | none of 30 (idle), none of 16 idle units' (bypass) | rel2 |
-| gated flops | at least 95% | partition 100.0% (4,017 of 4,018), top 98.2%, flat 99.6% from the two counts | `make ci` (`check-floorplan`) |
-| SLVT share | at most 35% | partition 11.9%, top 6.1% | rel2 (`check-vt`) |
-| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,568 flops, 4 of 1,004 to 1,005 in the partition | rel2 (`check-scan-*`) |
-| coverage | 90% of lines and branches | top 99.6% and 98.5%, partition 100% and 100% | `make ci` |
-| cells | about 25,000 a partition, 17,000 top | 17,696 and 18,111 in the routed netlists | rel2 (`check-vt`) |
-| port budgets | 400 / 350 / 900 ps | met in both levels' sign-off | rel2 |
+| starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` at 10e234d (`check-floorplan`) |
+| channels | at most 12 um | 10.26 um | `make ci` at 10e234d (`check-floorplan`) |
+| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (1.94% at the measured load, u_diffusion2 on VDD), 2.69% of the slow corner's 0.63 V; partition 0.26% and top 1.74% in each level's sign-off | rel3 (`check-ir`, sign-off) |
+| idle power | at most 15% of full-load cell power | 3.00% (1.69 of 56.36 mW) | rel3 (`check-power`) |
+| bypass power | at most 60% of full load | 43.1% (67.25 of 155.91 mW) | rel3 |
+| idle macros | none enabled in idle and bypass runs | none of 30 (idle), none of the 16 of the idle units (bypass) | rel3 |
+| gated flops | at least 95% | partition 100.0% (4,017 of 4,018), top 98.2%, flat 99.6% from the two counts | `make ci` at 10e234d (`check-floorplan`) |
+| SLVT share | at most 35% | partition 12.0%, top 5.3% | rel3 (`check-vt`) |
+| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,568 flops, 4 of 1,004 to 1,005 in the partition | rel3 (`check-scan-*`) |
+| coverage | 90% of lines and branches | top 100% and 99.75% (the reset synchronizer's test bypass is the one branch left), partition 100% and 100% | rel3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 and 15, partition 26 and 17 | rel3, as at 1b3bd5a |
+| cells | about 25,000 a partition, 17,000 top | 17,429 and 15,720 in the routed netlists | rel3 (`check-vt`) |
+| port budgets | 400 / 350 / 900 ps | met in both levels' sign-off | rel3 |
 
-The partition came out at about 17,700 cells against the planned 25,000, and
-the top at about 18,100 against 17,000, with every unit at full size and one
-pixel per cycle (`CYCLES_PER_PIXEL` is 1). The specification records the
-sizes; nothing was padded or cut.
+The partition came out at about 17,400 cells against the planned 25,000,
+and the top at about 15,700 against 17,000, with every unit at full size and
+one pixel per cycle. The specification records the sizes; nothing was padded
+or cut. Hold buffers are 481 of the top's cells and 522 of the partition's,
+after the hold repair was moved to the extracted wires (run record "Hold
+repair at its causes").
 
 The power figures are estimates at the typical corner from the bench's own
 activity on the final netlists, with the macros' power as the specification
-states it. The combined IR check adds that power to the macros' Liberty
-power, as sign-off's drop analysis does, so its load is the higher of the
-two. Step results and figures of rel2 are in
-`runs/excerpts/make_signoff_rel2.txt`.
+states it. The combined IR check draws each macro at the specification's
+figure in place of its model's power, and each partition instance in the top
+at the load of the heaviest one. Step results and figures of rel3 are in
+`runs/excerpts/make_signoff_rel3.txt`.
+
+## Mutant survivors
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level (runs/excerpts/mutants_1b3bd5a.txt). These survive, and no input within
+the specification shows them at a port:
+
+| level | survivor | reason |
+|---|---|---|
+| top | 1 | bit 4 of the scaled gradient never decides its compare with 4095; the mutant is equivalent |
+| top | 103 | the register port's write wait without its reset clears within two `reg_clk` cycles of the core's answer, well inside the 8-cycle reset |
+| top | 105, 106, 107 | a root gate left open, the reset hold removed, a fine gate's reset term removed: only clock pins change, which the bench may not reach; `make check-gating` catches each |
+| top | 108 | a partition's drop of pixels without `tuser` while idle; the router never sends one |
+| partition | 8 | the configuration gate left open; the `cfg_*` inputs are stable through a pass, and its first slot does not use what the gate loads |
+| partition | 13, 17 | as top 108 |
+| partition | 16 | the read pipeline's reset value; the line buffer holds its last read, so the extra capture takes the same data |
+| partition | 92 | the top-row zeroing; the replicated row already gives row 0 a zero difference upwards |
+| partition | 99, 105 | reset terms of two fine gates' enables; `make check-gating` catches a fine gate closed during reset |
 
 ## Status
 
 Closed: specification, interface and integration notes, design review, the
-reference model and its cases, the full RTL (frozen), the testbench (twelve
-runs, all passing, mutants passing both bars, coverage above 90%),
-constraints for both modes, both levels routed to GDS with a whole sign-off
-run each (SIGNOFF PASS), the ECO stage on the routed top, flat timing and
-skew, the power, scan, threshold, four-state and floorplan checks, and the
-hand-off views (`make handoff`).
-
-Nothing is open. Watch points:
-
-- the top's hold repair adds about 2,860 buffers in the tree and route
-  stages (tb7, te1, rel2); by a count in the netlist most lie on short paths
-  between the top's own registers (773 of the 1,513 buffer chains start at a
-  scan flop's output), and the cause has not been analysed further
-- the top's IR drop of 1.75% leaves little room under its 1.8% share
-- the flat skew is judged between registers that a timed path joins, since
-  the specification does not define it further; over all registers it is
-  49.0 ps at SS, also within 100 ps
-- lines and branches that no run reaches: the histogram's reciprocal for bins
-  2 and 3 with no higher bit (`rtl/nlss_histogram.v` lines 407 to 410), its
-  frame-start load of camera 4, two registers written without strobe bit 0
-  (`rtl/nlss_regs.v` lines 300 and 314), and the reset synchronizer's test
-  bypass, which only the scan runs use
-- mutant survivors that no input within the specification can reach: the
-  partition's drop of beats without `in_user` (the router never sends one),
-  the top-row zeroing in the update (the line buffers already copy row 0),
-  the 8-cycle gate hold after reset, reset terms of datapath gate enables,
-  and a gradient clamp bit that changes no value
+reference model and its cases, the RTL (frozen), the testbench (twelve runs,
+all passing, mutants and coverage above their bars), constraints for both
+modes, both levels routed to GDS with a whole sign-off run each, the ECO
+stage on the routed top, flat timing and skew, the power, IR, scan,
+threshold, clock-gating, four-state and floorplan checks, the hold repair by
+class, the hand-off views and reports, and release 1.0. Nothing is open.
+The release notes list the known limits and the watch points (sections
+"Known limits" and "Watch points").
 
 ## Use
 
@@ -109,8 +111,8 @@ The landing gate, which `.ci/run` calls:
 
 It checks the model's cases, runs sign-off's function checks and coverage on
 the RTL, places both levels, proves the placed partition equal to its RTL,
-runs the floorplan, scan, threshold, four-state and clock-gating checks and sign-off's
-early runs, and ends with a count of passed and failed checks. `make all`
+runs the floorplan, scan, threshold, four-state and clock-gating checks and
+sign-off's early runs, and ends with a count of passed and failed checks. `make all`
 builds every level through placement.
 
 The whole sign-off, outside the landing gate (about two hours and most of
