@@ -1,8 +1,9 @@
 Hand-off views
 ==============
 
-Run ho1 took ``make handoff`` at 5654742 on the final layouts of rel2, the
-files that rel2's whole sign-off runs judged. It wrote the views of both
+Run ho1 took ``make handoff`` at 5654742, a commit outside the main line
+whose hand-off steps landed unchanged in e91ff32, on the final layouts of
+rel2, the files that rel2's whole sign-off runs judged. It wrote the views of both
 levels, passed all 22 read-back checks, failed each check on its bad input as
 it should, and compared the top's slow view with the top's sign-off. It took
 3 min 44 s, of which the 18 timer sessions took 170 s.
