@@ -193,6 +193,71 @@ $(TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py 
 	  && GDS_IN=$(TOP)/cells.gds GDS_OUT=$@ BLOCK_GDS="$(PARTITION)/final.gds" \
 	  $(PYTHON) flow/nlss_top/merge_gds.py >> $(TOP)/logs/stream.log 2>&1,stream,nlss_top)
 
+# release 1.1: the change of eco/ applied to a copy of the sources, synthesized alone, and made as an ECO on
+# the routed top of release 1.0, whose sources, scripts and databases stay as they are
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_TOP := $(BUILD)/nlss_top_eco
+ECO_PATCH := eco/percentile.patch
+ECO_REGISTERS := eco/percentile.registers
+ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v model/*.py model/*.rst) designs/nlss_top.json)
+RTL_nlss_top_eco := $(addprefix $(ECO_SRC)/,$(RTL_nlss_top))
+
+.PHONY: eco-src synth-nlss_top_eco eco-nlss_top_eco final-nlss_top_eco gds-nlss_top_eco
+eco-src: $(ECO)/nlss_top.json
+synth-nlss_top_eco: $(ECO_TOP)/1_synth.v
+eco-nlss_top_eco: $(ECO_TOP)/1_eco.odb
+final-nlss_top_eco: $(ECO_TOP)/final.odb
+gds-nlss_top_eco: $(ECO_TOP)/final.gds
+
+# the copy, and the design description of 1.1 with its paths into the copy
+$(ECO)/nlss_top.json: $(call hash,$(ECO_PATCH) $(ECO_COPIED))
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)
+	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	  d['files'] = [sys.argv[2] + '/' + f for f in d['files']]; \
+	  d['bench']['files'] = [sys.argv[2] + '/' + f for f in d['bench']['files']]; \
+	  d['model'] = sys.argv[2] + '/' + d['model']; json.dump(d, open(sys.argv[3], 'w'), indent=2)" \
+	  $(ECO_SRC)/designs/nlss_top.json $(ECO_SRC) $@
+
+$(ECO_TOP)/1_synth.files: $(ECO)/nlss_top.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_nlss_top_eco) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_TOP)/1_synth.v: $(call hash,$(ECO_TOP)/1_synth.files $(RTL_nlss_top_eco) constraints/nlss_top.func.sdc tools/synth.tcl \
+    tools/tools.mk)
+	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_TOP)/hints
+	@$(call timed,$(call synthesize,nlss_top,$(ECO_TOP)/1_synth.files,constraints/nlss_top.func.sdc,$@,$(ECO_TOP)/reports,\
+	  $(ECO_TOP)/hints,$(BLACKBOXES_nlss_top)) > $(ECO_TOP)/logs/1_synth.log 2>&1,1_synth,nlss_top_eco)
+
+# the edits that give the routed top the new cones, then the ECO stage on the routed top of 1.0 and the
+# finishing of 1.0's own flow
+$(ECO_TOP)/edits.tcl: $(call hash,flow/lib/eco_cones.py $(ECO_REGISTERS) $(ECO_TOP)/1_synth.v $(TOP)/final.v \
+    $(BLOCK_LIBS_nlss_top) tools/tools.mk)
+	@$(PYTHON) flow/lib/eco_cones.py --top nlss_top --new $(ECO_TOP)/1_synth.v --start $(TOP)/final.v \
+	  --registers $(ECO_REGISTERS) --libs "$(STDCELL_LIBS) $(call macro_libs,nlss_top) $(BLOCK_LIBS_nlss_top)" --out $@.new \
+	  | tee $(ECO_TOP)/logs/edits.log && mv $@.new $@
+eco_stage_env = DESIGN=nlss_top FLOW_DIR=flow REPORTS=$(ECO_TOP)/reports SDC=constraints/nlss_top.func.sdc \
+  MACRO_LIBS="$(call macro_libs,nlss_top) $(BLOCK_LIBS_nlss_top)" MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)"
+$(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: THREADS := $(ROUTE_THREADS)
+$(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: $(top_backend_inputs) $(call hash,flow/lib/eco_function.tcl $(ECO_TOP)/edits.tcl \
+    $(TOP)/final.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(TOP)/final.odb STAGE_OUT=$(ECO_TOP)/1_eco \
+	  ECO_EDITS=$(ECO_TOP)/edits.tcl $(call layout,flow/lib/eco_function.tcl,$(ECO_TOP)/logs/1_eco.log) > /dev/null,1_eco,nlss_top_eco)
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.lef $(ECO_TOP)/final.spef &: \
+    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_TOP)/1_eco.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/1_eco.odb STAGE_OUT=$(ECO_TOP)/final \
+	  $(call layout,flow/lib/finish.tcl,$(ECO_TOP)/logs/final.log) > /dev/null,final,nlss_top_eco)
+
+# the stream as the top's, with the same partition layout
+$(ECO_TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py $(ECO_TOP)/final.def $(PARTITION)/final.gds)
+	@$(call timed,DEF=$(ECO_TOP)/final.def GDS_OUT=$(ECO_TOP)/cells.gds TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
+	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" CELL_GDS="$(KIT_GDS)" \
+	  EMPTY_CELLS="$(MACROS_nlss_top) $(BLACKBOXES_nlss_top)" $(PYTHON) flow/lib/stream_gds.py > $(ECO_TOP)/logs/stream.log 2>&1 \
+	  && GDS_IN=$(ECO_TOP)/cells.gds GDS_OUT=$@ BLOCK_GDS="$(PARTITION)/final.gds" \
+	  $(PYTHON) flow/nlss_top/merge_gds.py >> $(ECO_TOP)/logs/stream.log 2>&1,stream,nlss_top_eco)
+
 # the top's check of levels reads the partition's whole run on the same layout, so that run comes first;
 # a run that does not pass still leaves its report for the top to judge
 $(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)/final.gds \

@@ -1,0 +1,41 @@
+include = ["signoff/nlss_top.limits.toml", "signoff/nlss_top.bumps.toml", "signoff/nlss_top.shared.toml"]
+name = "nlss_top_eco"
+design = "build/eco/nlss_top.json"
+
+# release 1.1: the sources of eco/ applied to a copy, resynthesized, and the routed top of release 1.0 with
+# the ECO made on it
+[files]
+synth = "build/nlss_top_eco/1_synth.v"
+def = "build/nlss_top_eco/final.def"
+gds = "build/nlss_top_eco/final.gds"
+
+# placement is left out, since the gates of the old cones are removed; the goal on moved cells holds every
+# other cell of the start in place
+[frozen]
+start = "build/nlss_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.percentile*", "u_regs.u_percentile_gate.u_icg", "u_sequencer.load_percentile*"]
+reason = "the register PERCENTILE, its clock gate and the pass's copy of P are new sinks of the clock trees"
+
+# the change's estimate: 225 cells of the new cones and registers and up to 25 from repair, the 127 gates of
+# the old cones, no start cell moved or sized, and the nets of the edits and the scan chains with their
+# neighbours
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 140
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
