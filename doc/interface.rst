@@ -254,6 +254,12 @@ The counts wrap.
      - RW
      - 0
      - [4:0] right shift of q for the response
+   * - 0x038
+     - ``PERCENTILE``
+     - RW
+     - 7
+     - [3:0] percentile of the contrast factor in tenths (P), 1 to 9 (new
+       in 1.1)
    * - 0x040 + 4n
      - ``K_CAM0`` to ``K_CAM5``
      - RW
@@ -297,6 +303,27 @@ Outcomes where requests meet
    * - write to ``DET_THRESHOLD`` or ``DET_SHIFT`` during a pass
      - the values are sampled when a pass is loaded, so the write applies to
        the next pass
+   * - write to ``PERCENTILE`` in the cycle that loads a frame-start pass
+     - P takes the written value at the ``reg_clk`` edge at which the
+       write's ``bvalid`` rises. The sequencer samples P at the ``clk`` edge
+       at which it takes the pass's descriptor from the queue, so the pass
+       uses the new P when ``bvalid`` rises at an earlier edge, and the old
+       P when it rises at that edge or later, in which case the write applies
+       to the next pass loaded. That edge is not seen at the ports. A write
+       accepted before the descriptor's ``DESC3`` write always applies to the
+       pass, and a write whose ``bvalid`` rises at or after the pass's first
+       ``m_axis`` transfer never does (new in 1.1)
+   * - write to ``PERCENTILE`` during a frame-start pass
+     - the pass and its histogram keep the P they were loaded with, and the
+       write applies to the next pass that is loaded (new in 1.1)
+   * - read and write of ``PERCENTILE`` valid in the same cycle
+     - the write is served first, so the read returns the new P, or the old
+       P when the write was ignored (new in 1.1)
+   * - write to ``PERCENTILE`` with ``wstrb[0]`` set and ``wdata[3:0]`` 0 or
+       10 to 15
+     - ignored, BRESP is SLVERR (new in 1.1)
+   * - write to ``PERCENTILE`` with ``wstrb[0]`` clear
+     - no effect whatever ``wdata`` holds, BRESP is OKAY (new in 1.1)
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
      - the pending k keeps whichever comes last, the write or the
        histogram's result; the result is written 67 cycles after the pass's
