@@ -210,10 +210,23 @@ where p is the position of the leading one of v (2 to 15) and m the two bits
 below it. Bins 60 to 63 stay empty. When the pass's last sample has been
 counted, the bins are read in order from 0. With N samples in all (N is
 width times height) and C(b) the samples in bins 0 to b, the pending k of
-the pass's camera becomes the first b with ``10 * C(b) >= 7 * N``. The bins
+the pass's camera becomes the first b with ``10 * C(b) >= P * N``, where P
+is the percentile in tenths set in ``PERCENTILE`` (new in 1.1). The bins
 are cleared as they are read, and in the 64 cycles after a core reset.
 Samples of one bin may arrive in consecutive cycles, so the read-modify-write
 of the register file forwards the counts still in flight.
+
+The reset value of P, 7, gives the 70th percentile of release 1.0, and with
+P = 7 every result equals that of release 1.0. The sequencer samples P with
+the rest of a pass's configuration at the ``clk`` edge at which it takes the
+descriptor from the queue. A write to ``PERCENTILE`` therefore applies to the
+passes taken after it, and a frame-start pass keeps the P it was loaded with
+while its histogram counts. Only frame-start passes use P. The histogram
+keeps ``10 * C(b) - P * N`` as a 22-bit balance, which falls by P with each
+sample and rises by 10 times each bin's count as the bins are read. At
+512x384 (N = 196,608) the balance runs from -P * N to (10 - P) * N, which
+fits in 22 bits (down to -2,097,152) for P up to 10. ``PERCENTILE`` takes P
+from 1 to 9, so the balance stays within 1,769,472 of zero (new in 1.1).
 
 The bin's lower bound stands for k squared, ``k2(b) = max(1, b)`` for b < 4
 and ``(4 + m) << (p - 2)`` otherwise, with p = b/4 + 1 and m = b mod 4. The
@@ -399,9 +412,10 @@ reset term clock only registers without a reset.
      - 8 ``reg_clk`` cycles
      - clears the AXI4-Lite interface and the registers of the register
        port (``CONTROL``, ``IRQ_STATUS``, ``ERROR_INFO[2:0]``, ``DESC*``,
-       ``DET_*``). Every clock gate of the register port is held open while
-       it is asserted. The running pass, the queued descriptors and the
-       values kept in the core (k, counts) go on.
+       ``DET_*``), and sets ``PERCENTILE`` to 7 (new in 1.1). Every clock
+       gate of the register port is held open while it is asserted. The
+       running pass, the queued descriptors and the values kept in the core
+       (k, counts) go on.
 
 A port never accepts or offers a transfer while the logic behind it is in
 reset. Each ready and valid output is cut after its boundary flop by the
@@ -665,3 +679,11 @@ The inside share needs a port register near its pin: clock-to-output and a
 buffer to the pin (about 130 ps), or the wire from the pin and the setup
 (about 60 ps). Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
 8 fF, as at the top's ports. All minimum delays are 0.
+
+Releases
+--------
+
+Release 1.1 adds the ``PERCENTILE`` register, which sets the percentile of
+the contrast factor (section "Histogram and contrast factor"). It is made as a
+functional ECO on the routed top of release 1.0, and the partition is
+unchanged.
