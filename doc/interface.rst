@@ -318,7 +318,8 @@ Outcomes where requests meet
        write applies to the next pass that is loaded (new in 1.1)
    * - read and write of ``PERCENTILE`` valid in the same cycle
      - the write is served first, so the read returns the new P, or the old
-       P when the write was ignored (new in 1.1)
+       P when the write was ignored. When a core reset holds the write off,
+       the read is served first and returns the old P (new in 1.1)
    * - write to ``PERCENTILE`` with ``wstrb[0]`` set and ``wdata[3:0]`` 0 or
        10 to 15
      - ignored, BRESP is SLVERR (new in 1.1)
