@@ -24,18 +24,17 @@ place: $(addprefix place-,$(LAYOUT_DESIGNS))
 # redone for a new input and not for a new date
 $(HASH)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $* > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 hash = $(patsubst %,$(HASH)/%.sha,$(1))
 
 # the list of sources, stamped the same way
 $(BUILD)/%/1_synth.files: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_$*) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # elapsed time of each step
-timed = start=$$(date +%s); $(1); status=$$?; echo "$(2) $$(( $$(date +%s) - start )) s" >> $(CURDIR)/$(BUILD)/$(3)/times.txt; exit $$status
+timed = start=$$(date +%s); $(1); status=$$?; mkdir -p $(CURDIR)/$(BUILD)/$(3); \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(CURDIR)/$(BUILD)/$(3)/times.txt; exit $$status
 
 define synthesis_rules
 .PHONY: synth-$(1)
@@ -223,8 +222,7 @@ $(ECO)/nlss_top.json: $(call hash,$(ECO_PATCH) $(ECO_COPIED))
 
 $(ECO_TOP)/1_synth.files: $(ECO)/nlss_top.json
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_nlss_top_eco) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(RTL_nlss_top_eco) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 $(ECO_TOP)/1_synth.v: $(call hash,$(ECO_TOP)/1_synth.files $(RTL_nlss_top_eco) constraints/nlss_top.func.sdc tools/synth.tcl \
     tools/tools.mk)
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_TOP)/hints
@@ -270,6 +268,12 @@ $(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)
 signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
     $(BUILD)/signoff/nlss_diffusion/report.json
 	signoff run signoff/nlss_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# the whole sign-off of release 1.1's top, as the top's, against the same partition
+.PHONY: signoff-nlss_top_eco
+signoff-nlss_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
+    $(BUILD)/signoff/nlss_diffusion/report.json $(ECO)/nlss_top.json
+	signoff run signoff/nlss_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # feed points of the top's grid at the bump array, for the sign-off configuration
 .PHONY: bumps-nlss_top
@@ -326,12 +330,14 @@ check-gating-nlss_top: $(BUILD)/nlss_top/1_synth.v $(BUILD)/nlss_diffusion/6_pla
 	  $(call openroad_batch,scripts/check_floorplan.tcl)
 
 # sign-off's early checks: constraints and taps on each placed level, the top with the routed partition's views
-.PHONY: early early-nlss_diffusion early-nlss_top
+.PHONY: early early-nlss_diffusion early-nlss_top early-nlss_top_eco
 early: early-nlss_diffusion early-nlss_top
 early-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.def
 	signoff run signoff/nlss_diffusion.toml --early $<
 early-nlss_top: $(BUILD)/nlss_top/6_place.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml
 	signoff run signoff/nlss_top.toml --early $<
+early-nlss_top_eco: $(ECO_TOP)/final.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml $(ECO)/nlss_top.json
+	signoff run signoff/nlss_top_eco.toml --early $<
 
 # pictures of the placed levels, in eight colors to keep the files small
 images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png \
@@ -360,8 +366,10 @@ CHECKS := $(BUILD)/checks
 PYTHON := /usr/bin/python3
 # netlists judged, the placed ones unless CHECK_STAGE names another stage
 CHECK_STAGE ?= 6_place
-NETLIST_nlss_diffusion ?= $(BUILD)/nlss_diffusion/$(CHECK_STAGE).v
-NETLIST_nlss_top ?= $(BUILD)/nlss_top/$(CHECK_STAGE).v
+LAYOUT_nlss_diffusion ?= $(BUILD)/nlss_diffusion
+LAYOUT_nlss_top ?= $(BUILD)/nlss_top
+NETLIST_nlss_diffusion ?= $(LAYOUT_nlss_diffusion)/$(CHECK_STAGE).v
+NETLIST_nlss_top ?= $(LAYOUT_nlss_top)/$(CHECK_STAGE).v
 SLVT_LIMIT := 0.35
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v tb/models/fakeregfile_64x64.v
 
@@ -471,20 +479,22 @@ BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlss_top.json'))['bench']['files']))")
 POWER_LIBS = $(subst _SS_,_TT_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)
 POWER_INPUTS := $(POWER)/inputs
+# step times beside the run's own results
+POWER_TIMES = $(patsubst $(BUILD)/%,%,$(POWER))
 ifeq ($(CHECK_STAGE),6_place)
 POWER_BASIS ?= estimate on the placed netlists, with wires estimated from placement and no clock tree, at the typical corner
 else
-POWER_SPEF_nlss_top ?= $(BUILD)/nlss_top/$(CHECK_STAGE).spef
-POWER_SPEF_nlss_diffusion ?= $(BUILD)/nlss_diffusion/$(CHECK_STAGE).spef
+POWER_SPEF_nlss_top ?= $(LAYOUT_nlss_top)/$(CHECK_STAGE).spef
+POWER_SPEF_nlss_diffusion ?= $(LAYOUT_nlss_diffusion)/$(CHECK_STAGE).spef
 POWER_BASIS ?= $(CHECK_STAGE) netlists with their extracted wires, at the typical corner
 endif
 
 # one consistent copy of the netlists and layouts, since a level may be rebuilt during the runs
-power_sources = $(foreach level,$(LAYOUT_DESIGNS),$(NETLIST_$(level)) $(BUILD)/$(level)/$(CHECK_STAGE).def $(POWER_SPEF_$(level)))
+power_sources = $(foreach level,$(LAYOUT_DESIGNS),$(NETLIST_$(level)) $(LAYOUT_$(level))/$(CHECK_STAGE).def $(POWER_SPEF_$(level)))
 $(POWER_INPUTS)/stamp: $(call hash,$(power_sources))
 	@mkdir -p $(@D)
 	@$(foreach level,$(LAYOUT_DESIGNS),cp $(NETLIST_$(level)) $(@D)/$(level).v && \
-	  cp $(BUILD)/$(level)/$(CHECK_STAGE).def $(@D)/$(level).def && \
+	  cp $(LAYOUT_$(level))/$(CHECK_STAGE).def $(@D)/$(level).def && \
 	  $(if $(POWER_SPEF_$(level)),cp $(POWER_SPEF_$(level)) $(@D)/$(level).spef,rm -f $(@D)/$(level).spef) &&) true
 	@( $(foreach level,$(LAYOUT_DESIGNS),echo "$(NETLIST_$(level)) sha256 $$(sha256sum < $(@D)/$(level).v | cut -c1-12)";) ) \
 	  > $(@D)/netlists.txt
@@ -510,10 +520,10 @@ power_bench_inputs = $(POWER_INPUTS)/stamp $(CHECKS)/cells/stamp \
   $(call hash,$(BENCH_FILES) $(MACRO_MODELS) tests/power/nlss_power_harness.cpp tools/activity_trace.vlt tools/tools.mk)
 $(POWER)/plain/Vnlss_tb: $(power_bench_inputs)
 	@( $(call timed,$(call netlist_sim_build,nlss_tb,$(POWER_BENCH_SOURCES),$(netlist_cell_models),$(@D)) \
-	  > $(POWER)/plain.log 2>&1,build_plain,power) ) || { echo "FAIL power: no bench, see $(POWER)/plain.log"; exit 1; }
+	  > $(POWER)/plain.log 2>&1,build_plain,$(POWER_TIMES)) ) || { echo "FAIL power: no bench, see $(POWER)/plain.log"; exit 1; }
 $(POWER)/traced/Vnlss_tb: $(power_bench_inputs)
 	@( $(call timed,$(call netlist_sim_build,nlss_tb,$(POWER_BENCH_SOURCES),$(netlist_cell_models),$(@D),$(activity_trace_options)) \
-	  > $(POWER)/traced.log 2>&1,build_traced,power) ) || { echo "FAIL power: no bench, see $(POWER)/traced.log"; exit 1; }
+	  > $(POWER)/traced.log 2>&1,build_traced,$(POWER_TIMES)) ) || { echo "FAIL power: no bench, see $(POWER)/traced.log"; exit 1; }
 
 # each run's activity in its window, and its power
 power_plusargs = +test=$* +period_ns=$(BENCH_PERIOD_NS)
@@ -522,13 +532,13 @@ $(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call
 	@mkdir -p $(@D)
 	@( $(call timed,BENCH_RUN="$(call netlist_sim,nlss_tb,$(POWER)/plain,$(power_plusargs))" \
 	  TRACED_RUN="$(call netlist_sim,nlss_tb,$(POWER)/traced,$(power_plusargs))" \
-	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,power) ) \
+	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,$(POWER_TIMES)) ) \
 	  || { grep '^FAIL' $(@D)/window.log || echo "FAIL power $*: see $(@D)/window.log"; exit 1; }
 $(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl constraints/nlss_top.func.sdc)
 	@( $(call timed,LIBS="$(POWER_LIBS)" NETLISTS="$(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v" TOP=nlss_top \
 	  SDC=constraints/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
 	  SPEF_TOP=$(call power_spef,nlss_top) SPEF_PARTITION=$(call power_spef,nlss_diffusion) ACTIVITY=$< RESULT=$@ \
-	  $(call sta_batch,scripts/power_report.tcl) > $(@D)/power.log 2>&1,power_$*,power) ) \
+	  $(call sta_batch,scripts/power_report.tcl) > $(@D)/power.log 2>&1,power_$*,$(POWER_TIMES)) ) \
 	  || { echo "FAIL power $*: no power report, see $(@D)/power.log"; exit 1; }
 
 .PHONY: check-power
@@ -554,17 +564,27 @@ signoff:
 # back by the tool that uses it, and a manifest with the commit, the checks and the checksums
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
-HANDOFF_LEVELS := nlss_diffusion nlss_top
+HANDOFF_LEVELS := nlss_diffusion nlss_top nlss_top_eco
+MODULE_nlss_diffusion := nlss_diffusion
+MODULE_nlss_top := nlss_top
+MODULE_nlss_top_eco := nlss_top
 MODES := func shift
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ABSTRACT_nlss_diffusion := $(TOP)/nlss_diffusion.lef
 ABSTRACT_nlss_top := $(TOP)/final.lef
+ABSTRACT_nlss_top_eco := $(ECO_TOP)/final.lef
 LAYOUT_LEFS_nlss_diffusion = $(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)
 LAYOUT_LEFS_nlss_top = $(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)
+LAYOUT_LEFS_nlss_top_eco = $(LAYOUT_LEFS_nlss_top)
 TOP_METAL_nlss_diffusion := 6
 TOP_METAL_nlss_top := 9
+TOP_METAL_nlss_top_eco := 9
 SCAN_HANDOFF_nlss_diffusion := $(PARTITION)/handoff.v
 SCAN_HANDOFF_nlss_top := $(TOP)/handoff.v $(PARTITION)/handoff.v
+SCAN_HANDOFF_nlss_top_eco := $(ECO_TOP)/handoff.v $(PARTITION)/handoff.v
+SCAN_CHAINS_nlss_top_eco := $(SCAN_CHAINS_nlss_top)
+MACROS_nlss_top_eco := $(MACROS_nlss_top)
+BLOCK_LEFS_nlss_top_eco := $(BLOCK_LEFS_nlss_top)
 
 # each level's netlist without the cells that have no signal pin (fill, decap, taps), its wires extracted
 # from the final layout as sign-off extracts them, and its scan chains in order
@@ -578,7 +598,7 @@ $(BUILD)/$(1)/handoff.spef $(BUILD)/$(1)/handoff.spef.txt &: \
 	  EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF_OUT=$(BUILD)/$(1)/handoff.spef NOTE_OUT=$(BUILD)/$(1)/handoff.spef.txt \
 	  $$(call openroad_batch,flow/lib/parasitics.tcl) > $(BUILD)/$(1)/logs/handoff_parasitics.log 2>&1,handoff_parasitics,$(1))
 $(BUILD)/$(1)/handoff.scan.txt: $(call hash,scripts/scan_chains.py $(SCAN_HANDOFF_$(1)))
-	@$(PYTHON) scripts/scan_chains.py --top $(1) --chains $(SCAN_CHAINS_$(1)) --order $$@.new $(SCAN_HANDOFF_$(1)) \
+	@$(PYTHON) scripts/scan_chains.py --top $(MODULE_$(1)) --chains $(SCAN_CHAINS_$(1)) --order $$@.new $(SCAN_HANDOFF_$(1)) \
 	  > $(BUILD)/$(1)/logs/handoff_scan.log && mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
@@ -586,12 +606,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 # the constraints of each mode with the register that the port budgets count from named, which the helper
 # that the committed constraints source finds in the layout
 corner_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
-  $(if $(filter nlss_top,$(1)),$(PARTITION)/final_$(2).lib)
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(PARTITION)/final_$(2).lib)
 define handoff_constraints_rules
-$(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl constraints/$(1).$(2).sdc $(BUILD)/$(1)/final.odb \
-    $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(1)),$(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)) \
+$(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl constraints/$(MODULE_$(1)).$(2).sdc $(BUILD)/$(1)/final.odb \
+    $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(MODULE_$(1))),$(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)) \
     tools/tools.mk)
-	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=constraints/$(1).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
+	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=constraints/$(MODULE_$(1)).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
 	  SLOW_LIBS="$$(call corner_libs,$(1),slow)" TYPICAL_LIBS="$$(call corner_libs,$(1),typical)" \
 	  FAST_LIBS="$$(call corner_libs,$(1),fast)" \
 	  $$(call layout,flow/lib/constraints.tcl,$(BUILD)/$(1)/logs/handoff_$(2)_sdc.log) > /dev/null,handoff_$(2)_sdc,$(1))
@@ -603,17 +623,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_
 $(TOP)/model.sdc: $(call hash,constraints/nlss_top.func.sdc)
 	grep -v set_driving_cell constraints/nlss_top.func.sdc > $@
 define top_view_rules
-$(TOP)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(TOP)/final.odb $(TOP)/handoff.spef \
+$(2)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(2)/final.odb $(2)/handoff.spef \
     $(TOP)/model.sdc $(PARTITION)/final_$(1).lib tools/tools.mk)
-	@$$(call timed,DESIGN=nlss_top CORNER=$(1) FLOW_DIR=flow SDC=$(TOP)/model.sdc STAGE_IN=$(TOP)/final.odb \
-	  SPEF=$(TOP)/handoff.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_top) $(PARTITION)/final_$(1).lib" \
+	@$$(call timed,DESIGN=nlss_top CORNER=$(1) FLOW_DIR=flow SDC=$(TOP)/model.sdc STAGE_IN=$(2)/final.odb \
+	  SPEF=$(2)/handoff.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_top) $(PARTITION)/final_$(1).lib" \
 	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
-	  $$(call layout,flow/lib/block_model.tcl,$(TOP)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),nlss_top)
+	  $$(call layout,flow/lib/block_model.tcl,$(2)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),$(notdir $(2)))
 endef
-$(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner))))
+$(foreach top,$(TOP) $(ECO_TOP),$(foreach corner,$(CORNERS),$(eval $(call top_view_rules,$(corner),$(top)))))
 
 # the hand-off folder: $(call handoff_files,LEVEL) and the files they are copied from, in the same order
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(CORNERS),_$(corner).lib) .v .spef \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(MODULE_$(1)),.gds .lef $(foreach corner,$(CORNERS),_$(corner).lib) .v .spef \
   $(foreach mode,$(MODES),.$(mode).sdc) .scan.txt)
 handoff_sources = $(BUILD)/$(1)/final.gds $(ABSTRACT_$(1)) $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).lib) \
   $(BUILD)/$(1)/handoff.v $(BUILD)/$(1)/handoff.spef $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff.$(mode).sdc) \
@@ -633,22 +653,24 @@ handoff_result = mkdir -p $(HANDOFF_CHECKS); ( $(call timed,$(call verdict,$(1),
 # SETTINGS). A view has none of the registers that the hand-off constraints name, so it takes the committed
 # ones, whose port delays then count from the clock's arrival at the view's clock pin.
 handoff_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
-  $(if $(filter nlss_top,$(1)),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(2).lib)
-handoff_sdc = $(if $(filter netlist,$(2)),$(HANDOFF)/$(1)/$(1).$(3).sdc,constraints/$(1).$(3).sdc)
-handoff_timing = LEVEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(corner_code_$(4)) LIBS="$(call handoff_libs,$(1),$(4))" \
-  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1).spef SDC=$(call handoff_sdc,$(1),$(2),$(3)) \
-  VIEW=$(HANDOFF)/$(1)/$(1)_$(4).lib WRAPPER=$(HANDOFF_CHECKS)/$(1)_view_$(4).v $(5) $(call sta_batch,scripts/handoff_timing.tcl)
-handoff_timing_inputs = $(HANDOFF)/$(1)/$(1).v $(call handoff_sdc,$(1),$(2),$(3)) \
-  $(if $(filter netlist,$(2)),$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1)_$(4).lib) \
-  $(if $(filter nlss_top,$(1)),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(4).lib)
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(2).lib)
+handoff_file = $(HANDOFF)/$(1)/$(MODULE_$(1))$(2)
+handoff_sdc = $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.$(3).sdc),constraints/$(MODULE_$(1)).$(3).sdc)
+handoff_timing = LEVEL=$(MODULE_$(1)) LABEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(corner_code_$(4)) \
+  LIBS="$(call handoff_libs,$(1),$(4))" NETLIST=$(call handoff_file,$(1),.v) SPEF=$(call handoff_file,$(1),.spef) \
+  SDC=$(call handoff_sdc,$(1),$(2),$(3)) VIEW=$(call handoff_file,$(1),_$(4).lib) WRAPPER=$(HANDOFF_CHECKS)/$(1)_view_$(4).v \
+  $(5) $(call sta_batch,scripts/handoff_timing.tcl)
+handoff_timing_inputs = $(call handoff_file,$(1),.v) $(call handoff_sdc,$(1),$(2),$(3)) \
+  $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.spef),$(call handoff_file,$(1),_$(4).lib)) \
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(4).lib)
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
   $(level)+netlist+$(mode)+$(corner)) $(level)+view+func+$(corner)))
 
-# the top's slow view is compared with the top's sign-off at these ports
+# each top's slow view is compared with that top's sign-off at these ports
 HANDOFF_PORTS := s_axis_tdata[0] m_axis_tready cand_ready s_axil_awaddr[7] m_axis_tdata[0] cand_data[0] m_axis_tvalid \
   s_axil_rdata[0]
-HANDOFF_SIGNOFF := $(BUILD)/signoff/nlss_top/timing/func/SS
-handoff_ports = $(if $(filter nlss_top_view_func_slow,$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
+handoff_signoff = $(BUILD)/signoff/$(1)/timing/func/SS
+handoff_ports = $(if $(filter nlss_top_view_func_slow nlss_top_eco_view_func_slow,$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
 
 define handoff_timing_rules
 $(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).txt: $(call hash,scripts/handoff_timing.tcl \
@@ -660,26 +682,30 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(M
   $(eval $(call handoff_timing_rules,$(level),netlist,$(mode),$(corner))))$(eval $(call handoff_timing_rules,$(level),view,func,$(corner)))))
 
 # the layout tool reads each abstract against the final layout, and the layout viewer each stream
-handoff_abstract = LEVEL=$(1) LEF=$(2) DEF=$(BUILD)/$(1)/final.def LEFS="$(LAYOUT_LEFS_$(1))" \
+handoff_abstract = LEVEL=$(MODULE_$(1)) LABEL=$(1) LEF=$(2) DEF=$(BUILD)/$(1)/final.def LEFS="$(LAYOUT_LEFS_$(1))" \
   $(call layout,scripts/handoff_lef.tcl,$(HANDOFF_CHECKS)/abstract_$(1).layout.log)
-handoff_stream = $(PYTHON) scripts/handoff_gds.py --top $(1) --def $(BUILD)/$(1)/final.def --layer-tech $(LAYER_MAP) \
-  --metals $(TOP_METAL_$(1)) $(2)
+handoff_stream = $(PYTHON) scripts/handoff_gds.py --top $(MODULE_$(1)) --label $(1) --def $(BUILD)/$(1)/final.def \
+  --layer-tech $(LAYER_MAP) --metals $(TOP_METAL_$(1)) $(2)
 define handoff_layout_rules
-$(HANDOFF_CHECKS)/abstract_$(1).txt: $(call hash,scripts/handoff_lef.tcl $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/final.def \
+$(HANDOFF_CHECKS)/abstract_$(1).txt: $(call hash,scripts/handoff_lef.tcl $(call handoff_file,$(1),.lef) $(BUILD)/$(1)/final.def \
     $(BLOCK_LEFS_$(1)) tools/tools.mk)
-	@$$(call handoff_result,$$(call handoff_abstract,$(1),$(HANDOFF)/$(1)/$(1).lef),$(HANDOFF_CHECKS)/abstract_$(1).log,\
+	@$$(call handoff_result,$$(call handoff_abstract,$(1),$(call handoff_file,$(1),.lef)),$(HANDOFF_CHECKS)/abstract_$(1).log,\
 	  handoff abstract $(1),$$@)
-$(HANDOFF_CHECKS)/stream_$(1).txt: $(call hash,scripts/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds $(BUILD)/$(1)/final.def)
-	@$$(call handoff_result,$$(call handoff_stream,$(1),$(HANDOFF)/$(1)/$(1).gds),$(HANDOFF_CHECKS)/stream_$(1).log,\
+$(HANDOFF_CHECKS)/stream_$(1).txt: $(call hash,scripts/handoff_gds.py $(call handoff_file,$(1),.gds) $(BUILD)/$(1)/final.def)
+	@$$(call handoff_result,$$(call handoff_stream,$(1),$(call handoff_file,$(1),.gds)),$(HANDOFF_CHECKS)/stream_$(1).log,\
 	  handoff stream $(1),$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout_rules,$(level))))
 
-# the top's slow view against the top's own sign-off at the ports above
-$(HANDOFF_CHECKS)/ports.txt: $(HANDOFF_CHECKS)/timing_nlss_top_view_func_slow.txt \
-    $(call hash,scripts/handoff_ports.py $(addprefix $(HANDOFF_SIGNOFF)/,sta.tsv setup.rpt hold.rpt))
-	@$(PYTHON) scripts/handoff_ports.py --signoff $(HANDOFF_SIGNOFF) --view $(HANDOFF_CHECKS)/timing_nlss_top_view_func_slow.log \
-	  > $(HANDOFF_CHECKS)/ports.log; status=$$?; cat $(HANDOFF_CHECKS)/ports.log; [ $$status -eq 0 ] && tail -1 $(HANDOFF_CHECKS)/ports.log > $@
+# each top's slow view against that top's own sign-off at the ports above
+define handoff_port_rules
+$(HANDOFF_CHECKS)/ports_$(1).txt: $(HANDOFF_CHECKS)/timing_$(1)_view_func_slow.txt \
+    $(call hash,scripts/handoff_ports.py $(addprefix $(call handoff_signoff,$(1))/,sta.tsv setup.rpt hold.rpt))
+	@$(PYTHON) scripts/handoff_ports.py --signoff $(call handoff_signoff,$(1)) \
+	  --view $(HANDOFF_CHECKS)/timing_$(1)_view_func_slow.log > $(HANDOFF_CHECKS)/ports_$(1).log; status=$$$$?; \
+	  cat $(HANDOFF_CHECKS)/ports_$(1).log; [ $$$$status -eq 0 ] && tail -1 $(HANDOFF_CHECKS)/ports_$(1).log > $$@
+endef
+$(foreach level,nlss_top nlss_top_eco,$(eval $(call handoff_port_rules,$(level))))
 
 # each check ends in FAIL for its own cause on a bad input: a truncated Liberty, a SPEF of one net, an abstract of
 # another outline with one pin, and a stream whose top cell is named otherwise
@@ -703,10 +729,15 @@ $(HANDOFF_CHECKS)/bad.txt: $(call hash,$(HANDOFF_BAD) scripts/handoff_timing.tcl
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach check,$(filter $(level)+%,$(HANDOFF_TIMING)),\
   $(HANDOFF_CHECKS)/timing_$(subst +,_,$(check)).txt) $(HANDOFF_CHECKS)/abstract_$(level).txt \
   $(HANDOFF_CHECKS)/stream_$(level).txt) \
-  $(HANDOFF_CHECKS)/ports.txt $(HANDOFF_CHECKS)/bad.txt
+  $(HANDOFF_CHECKS)/ports_nlss_top.txt $(HANDOFF_CHECKS)/ports_nlss_top_eco.txt $(HANDOFF_CHECKS)/bad.txt
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.txt reports
+.PHONY: handoff reports-eco
+handoff: $(HANDOFF)/manifest.txt reports reports-eco
+
+# the same reports of release 1.1's top, from its own power runs and combined drop
+reports-eco: $(HANDOFF)/manifest.txt
+	@$(MAKE) --no-print-directory REPORTS=$(HANDOFF)/reports_eco REPORTS_WORK=$(BUILD)/reports_eco \
+	  REPORTS_POWER=$(BUILD)/power_final_eco IR=$(BUILD)/ir_eco reports
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 	@( echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')"; \
 	  $(foreach level,$(HANDOFF_LEVELS),echo "parasitics $(level): $$(cat $(BUILD)/$(level)/handoff.spef.txt), for the slow, typical and fast corners";) \
@@ -722,7 +753,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 # FLAT_RUNS names another folder of such runs
 FLAT := $(BUILD)/flat
 FLAT_RUNS ?= $(BUILD)/signoff
-FLAT_NETLISTS = $(FLAT_RUNS)/nlss_top/layout/final.v $(FLAT_RUNS)/nlss_diffusion/layout/final.v
+FLAT_TOP_RUN ?= nlss_top
+FLAT_NETLISTS = $(FLAT_RUNS)/$(FLAT_TOP_RUN)/layout/final.v $(FLAT_RUNS)/nlss_diffusion/layout/final.v
 flat_spef = $(FLAT_RUNS)/$(1)/parasitics/$(corner_code_$(2)).spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -730,7 +762,7 @@ SKEW_LIMIT_PS := 100
 flat_inputs = $(FLAT_NETLISTS) scripts/flat_timing.tcl
 flat_env = CHECK=$(1) MODE=$(2) CORNER=$(corner_code_$(3)) CLOCK=clk SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   LIBS="$(subst _SS_,_$(corner_code_$(3))_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)" \
-  NETLISTS="$(FLAT_NETLISTS)" TOP=nlss_top PARTITION=nlss_diffusion SPEF_TOP=$(call flat_spef,nlss_top,$(3)) \
+  NETLISTS="$(FLAT_NETLISTS)" TOP=nlss_top PARTITION=nlss_diffusion SPEF_TOP=$(call flat_spef,$(FLAT_TOP_RUN),$(3)) \
   SPEF_PARTITION=$(call flat_spef,nlss_diffusion,$(3)) SDC=constraints/nlss_top.$(2).sdc
 
 # one session: $(call flat_run,CHECK,MODE,CORNER,NAME,INPUTS), where INPUTS replaces any of the inputs above
@@ -792,7 +824,7 @@ ir_run = $(PYTHON) scripts/ir_combined.py --folder $(1) --bumps $(2) --activity 
   --coverage $(ACTIVITY_COVERAGE) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --tech-lef $(TECH_LEF) \
   --stdcell-libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" --partition-master nlss_diffusion \
   --top-def $(IR_TOP)/final.def --top-spef $(IR_TOP)/final.spef --top-sdc constraints/nlss_top.func.sdc \
-  --top-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(IR_TOP)/nlss_diffusion.lef" \
+  --top-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
   --top-libs "$(call macro_libs,nlss_top)" --top-limits signoff/nlss_top.limits.toml \
   --partition-def $(IR_PARTITION)/final.def --partition-spef $(IR_PARTITION)/final.spef \
   --partition-sdc constraints/nlss_diffusion.func.sdc --partition-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" \
@@ -853,8 +885,8 @@ reports: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(HANDOFF
 	@mkdir -p $(REPORTS)
 	@$(call timed,$(call report_ir,$(IR)/check.log,$(REPORTS)),report_ir,reports)
 	@$(call timed,$(call report_power,$(REPORTS_WORK)/workload/units.txt,$(REPORTS)),report_power,reports)
-	@cat $(REPORTS_WORK)/reports_ir.txt $(REPORTS_WORK)/reports_power.txt > $(REPORTS_WORK)/excerpt.txt
-	@cd $(HANDOFF) && sha256sum reports/* > reports.sha256
+	@cat $(REPORTS_WORK)/$(notdir $(REPORTS))_ir.txt $(REPORTS_WORK)/$(notdir $(REPORTS))_power.txt > $(REPORTS_WORK)/excerpt.txt
+	@cd $(dir $(REPORTS)) && sha256sum $(notdir $(REPORTS))/* > $(notdir $(REPORTS)).sha256
 
 # a line that the generators cannot read, and an input that is not there, must each end in FAIL
 reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REPORT_BAD_CHECK) $(REPORT_BAD_UNITS)
@@ -863,6 +895,27 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_ir,$(IR)/no_such.log,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/ir_missing.log,report ir,missing)
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
+
+# own checks of release 1.1 on the ECO's layout, with the partition of release 1.0: the floorplan targets on
+# the final layout, scan shift, thresholds, flat timing and skew beside the ECO's whole sign-off run, power of
+# the three runs with the bench of 1.1, and the combined drop, each in folders of its own
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+eco_layout = LAYOUT_nlss_top=$(ECO_TOP) CHECK_STAGE=final
+.PHONY: check-eco check-floorplan-nlss_top_eco check-scan-eco check-vt-eco check-flat-eco check-power-eco check-ir-eco
+check-eco: check-floorplan-nlss_top_eco check-scan-eco check-vt-eco check-flat-eco check-power-eco check-ir-eco
+check-floorplan-nlss_top_eco: $(ECO_TOP)/final.def $(BLOCK_LEFS_nlss_top)
+	LEVEL=nlss_top STAGE=placed DEF=$(ECO_TOP)/final.def MACRO_LIBS="$(call macro_libs,nlss_top)" \
+	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" $(call openroad_batch,scripts/check_floorplan.tcl)
+check-scan-eco: $(ECO_TOP)/final.v
+	@$(MAKE) --no-print-directory $(eco_layout) CHECKS=$(BUILD)/checks_eco check-scan-nlss_top
+check-vt-eco: $(ECO_TOP)/final.v
+	@$(MAKE) --no-print-directory $(eco_layout) check-vt-nlss_top
+check-flat-eco:
+	@$(MAKE) --no-print-directory FLAT=$(BUILD)/flat_eco FLAT_TOP_RUN=nlss_top_eco check-flat
+check-power-eco: $(ECO)/nlss_top.json $(ECO_TOP)/final.v
+	@$(MAKE) --no-print-directory $(eco_layout) POWER=$(BUILD)/power_final_eco BENCH_FILES="$(ECO_BENCH_FILES)" check-power
+check-ir-eco:
+	@$(MAKE) --no-print-directory IR=$(BUILD)/ir_eco IR_TOP=$(ECO_TOP) IR_POWER=$(BUILD)/power_final_eco check-ir
 
 # hold buffers of each routed level by path class: the worst path through each tree of them, its clock
 # terms, and its slack with the buffers taken out, at the fast corner

@@ -226,7 +226,9 @@ keeps ``10 * C(b) - P * N`` as a 22-bit balance, which falls by P with each
 sample and rises by 10 times each bin's count as the bins are read. At
 512x384 (N = 196,608) the balance runs from -P * N to (10 - P) * N, which
 fits in 22 bits (down to -2,097,152) for P up to 10. ``PERCENTILE`` takes P
-from 1 to 9, so the balance stays within 1,769,472 of zero (new in 1.1).
+from 1 to 9, since P = 10 would set k by the largest sample alone, which one
+noisy pixel can give. The balance then stays within 1,769,472 of zero (new
+in 1.1).
 
 The bin's lower bound stands for k squared, ``k2(b) = max(1, b)`` for b < 4
 and ``(4 + m) << (p - 2)`` otherwise, with p = b/4 + 1 and m = b mod 4. The

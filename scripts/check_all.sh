@@ -31,6 +31,10 @@ step level_range /usr/bin/python3 model/check_range.py
 step signoff_top_function signoff run signoff/nlss_top.toml --only ${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 step signoff_partition_function signoff run signoff/nlss_diffusion.toml --only ${PARTITION_FUNCTION_CHECKS:-lock,design,bench,coverage}
 
+# release 1.1: the change applied to a copy of the sources, and sign-off's function checks on that copy
+step eco_sources make eco-src
+step signoff_eco_function signoff run signoff/nlss_top_eco.toml --only ${ECO_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+
 # both levels through placement, the partition's equivalence, and the floorplan, scan and threshold targets
 step place_partition make place-nlss_diffusion
 step place_top make place-nlss_top
@@ -44,6 +48,10 @@ step clock_gating make check-gating
 # sign-off's early checks on each placed level
 step early_partition make early-nlss_diffusion
 step early_top make early-nlss_top
+
+# release 1.1's ECO on the routed top of 1.0, and sign-off's early checks on its layout
+step eco_layout make final-nlss_top_eco
+step early_eco make early-nlss_top_eco
 
 echo "checks:$failures"
 echo "$passed passed, $failed failed"

@@ -4,23 +4,47 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_all
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=""
+rm -f "$logs"/*.result
+declare -A running=()
+order=()
 
-step() {
+# a step writes its log and a result line; steps that do not depend on each other run side by side, each
+# at the thread count that its own make or sign-off call pins
+run_step() {
   local name=$1
   shift
   local start=$(date +%s)
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
-    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    { echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
+      tail -n 25 "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
   fi
+}
+
+start_step() {
+  local name=$1
+  order+=("$name")
+  run_step "$@" &
+  running[$name]=$!
+}
+
+wait_for() {
+  local name
+  for name in "$@"; do
+    if [ -n "${running[$name]:-}" ]; then
+      wait "${running[$name]}"
+      unset "running[$name]"
+      head -n 1 "$logs/$name.result"
+    fi
+  done
+}
+
+passed() {
+  local name
+  for name in "$@"; do
+    grep -q '^PASS ' "$logs/$name.result" 2>/dev/null || return 1
+  done
 }
 
 # a whole sign-off run of one level, passed only with its verdict SIGNOFF PASS
@@ -33,27 +57,69 @@ whole_run() {
   [ "$verdict" = PASS ]
 }
 
-# both levels from the committed files through their streams and views
-step layouts make final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion final-nlss_top gds-nlss_top
+# a step that cannot start since a step that it needs failed
+skipped() {
+  echo "it needs $*, which failed"
+  return 1
+}
+after() {
+  local needs=$1
+  shift
+  if passed $needs; then "$@"; else skipped $needs; fi
+}
 
-# the whole sign-off of each level, the partition first, since the top's check of levels reads its report
-step signoff_partition whole_run signoff-nlss_diffusion nlss_diffusion
-step signoff_top whole_run signoff-nlss_top nlss_top
+# release 1.0's levels through their streams and views, then release 1.1's ECO on the routed top
+start_step layouts make final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion final-nlss_top gds-nlss_top
+wait_for layouts
+start_step eco_layout after layouts make eco-src final-nlss_top_eco gds-nlss_top_eco
+wait_for eco_layout
 
-# own checks on the final layouts: flat timing and skew, scan shift, thresholds, power, and the combined
-# drop, which takes the power check's activity of the workload
-step flat make check-flat
-step scan make CHECK_STAGE=final CHECKS=build/checks_final check-scan-nlss_diffusion check-scan-nlss_top
-step threshold make CHECK_STAGE=final check-vt
-step hold_classes make hold-classes
-step power make CHECK_STAGE=final POWER=build/power_final check-power
-step ir_combined make check-ir check-ir-bad
+# the power runs of both tops, three netlist simulations each, side by side on one thread each; the
+# netlist checks and hold classes beside them
+start_step power after layouts make -j 3 THREADS=1 CHECK_STAGE=final POWER=build/power_final check-power
+start_step power_eco after eco_layout make -j 3 THREADS=1 check-power-eco
+start_step scan after layouts make CHECK_STAGE=final CHECKS=build/checks_final check-scan-nlss_diffusion check-scan-nlss_top
+start_step scan_eco after eco_layout make check-scan-eco
+start_step threshold after layouts make CHECK_STAGE=final check-vt
+start_step threshold_eco after eco_layout make check-vt-eco
+start_step floorplan_eco after eco_layout make check-floorplan-nlss_top_eco
+start_step hold_classes after layouts make hold-classes
 
-# hand-off views, each read back, and the IR and power reports, with their checksums; the reports'
-# generators must fail on bad inputs
-step handoff make handoff
-step reports_bad make reports-bad
+# the whole sign-off of each level, the partition first, since both tops' checks of levels read its report
+start_step signoff_partition after layouts whole_run signoff-nlss_diffusion nlss_diffusion
+wait_for signoff_partition
+start_step signoff_top after layouts whole_run signoff-nlss_top nlss_top
+start_step signoff_eco after eco_layout whole_run signoff-nlss_top_eco nlss_top_eco
 
+# flat timing and skew of each top with the partition, from the whole runs' netlists and wires
+wait_for signoff_top
+start_step flat make check-flat
+wait_for signoff_eco
+start_step flat_eco make check-flat-eco
+
+# the combined drop of each top, which takes its power runs' activity of the workload
+wait_for power power_eco
+start_step ir_combined after power make check-ir check-ir-bad
+start_step ir_combined_eco after power_eco make check-ir-eco
+
+# hand-off views of both releases, each read back, and the IR and power reports, with their checksums; the
+# reports' generators must fail on bad inputs
+wait_for ir_combined ir_combined_eco flat flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes
+start_step handoff make handoff
+wait_for handoff
+start_step reports_bad after handoff make reports-bad
+wait_for reports_bad
+
+failures=""
+passed_count=0
+for name in "${order[@]}"; do
+  if passed "$name"; then
+    passed_count=$((passed_count + 1))
+  else
+    failures="$failures $name"
+    tail -n +2 "$logs/$name.result"
+  fi
+done
 echo "checks:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed_count passed, $(( ${#order[@]} - passed_count )) failed"
+[ -z "$failures" ]

@@ -35,12 +35,13 @@ def layer_names(technology_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
+    parser.add_argument("--label", help="name of the release of the level, if not its top cell's")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--layer-tech", required=True)
     parser.add_argument("--metals", type=int, required=True)
     parser.add_argument("gds")
     arguments = parser.parse_args()
-    name = f"handoff stream {arguments.top}"
+    name = f"handoff stream {arguments.label or arguments.top}"
     faults = []
 
     with open(arguments.gds, "rb") as stream:

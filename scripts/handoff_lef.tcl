@@ -1,5 +1,6 @@
 set level $::env(LEVEL)
-set name "handoff abstract $level"
+set label [expr {[info exists ::env(LABEL)] ? $::env(LABEL) : $level}]
+set name "handoff abstract $label"
 set faults {}
 
 proc fault {text} {

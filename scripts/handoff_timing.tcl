@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
 set corner $::env(CORNER)
-set name "handoff timing $level $::env(KIND) $::env(MODE) $corner"
+# a release of a level may be named apart from its module
+set label [expr {[info exists ::env(LABEL)] ? $::env(LABEL) : $level}]
+set name "handoff timing $label $::env(KIND) $::env(MODE) $corner"
 set faults {}
 
 # warnings while a hand-off file is read count as faults
