@@ -689,3 +689,52 @@ Release 1.1 adds the ``PERCENTILE`` register, which sets the percentile of
 the contrast factor (section "Histogram and contrast factor"). It is made as a
 functional ECO on the routed top of release 1.0, and the partition is
 unchanged.
+
+ECO of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+The sources of release 1.0 stay as they are, so that the build still gives
+its databases. The change of 1.1 to the RTL, the model and the bench is a
+patch that the build applies to a copy of the sources. The copy's top is
+synthesized alone, with the synthesis settings of 1.0, and the routed top of
+1.0 is then edited register by register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers and gates rebuilt
+     - reason
+   * - ``u_regs.percentile[3:0]`` and the clock gate ``u_percentile_gate``
+     - new: the register and its group's gate, on the ``reg_clk`` tree leaf
+       of the neighbouring register groups' gates
+   * - ``u_sequencer.load_percentile[3:0]``
+     - new: the pass's copy of P, on the clock net of ``load_shift``
+   * - ``u_regs.s_axil_rdata[3:0]``, ``rresp_error``, ``bresp_error``
+     - the read data and both responses see the new address
+   * - ``u_histogram.balance_low``, ``balance_carry``
+     - the balance subtracts P in place of 7
+
+The next-state cone of each of these (its data input, or the enable of a
+clock gate) is taken from the new netlist back to registers, macros and
+ports, which keep their names and so their routed nets. A cone net whose
+function over 16,384 random patterns equals a routed net's (or its
+complement) is taken from the routed database, so that only the logic that
+the change needs is added. A net that is almost constant over the patterns,
+such as an address decode, is never matched this way. Gates of the old
+cones that then drive nothing are removed. New registers become scan flops
+and join the chain of the nearest scan flop of the same clock, behind it.
+
+New cells are placed at the mean place of the cells that they connect to,
+and the detailed placement puts them into free sites with every cell of the
+start held in place. Only the nets whose pins changed are routed again.
+Setup, slew and hold are then repaired on the extracted wires by the new
+cells alone, with 25 ps of setup slack in hand. No cell of the start is
+resized.
+
+The ECO's sign-off configuration includes the top's limits unchanged, and a
+frozen table whose start is release 1.0's routed top. Ports, pins, pin order,
+outline and the clock trees are kept, but for the new registers and gate.
+The netlist, logic and placement are left out, since the change adds and
+removes cells. Goals bound the cells added (250), removed (140), moved (0)
+and resized (0), and the nets routed again (600), from the change's estimate.
+Equivalence is proved against the resynthesized copy and against its RTL.
