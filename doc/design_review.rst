@@ -317,3 +317,42 @@ fixes come from the release run rel3.
        them, and the combined worst case is also given against the slow
        corner's 0.63 V for the chip's budget.
      - ``check-ir`` (rel3)
+
+Review of release 1.1
+---------------------
+
+The plan of release 1.1 was read against the specification and the interface
+specification: the register ``PERCENTILE``, the histogram's balance, the
+patch and the list of rebuilt registers. These cases passed: P of 1, 5, 7, 9
+and 10 on a histogram of 256 samples, whose sample step ``0x7f0 + (16 - P)``
+equals 2048 - P in the lower half with 0x7ff in the upper, a 512x384 frame
+at P = 9 in bins 56 to 59, whose balance falls to -1,769,472 against the 22
+bits' -2,097,152, writes of 0, 10 and 15 and writes without ``wstrb[0]``, a
+write at the load of a frame-start pass and during one, P changed between
+two cameras' frame-start passes, a read beside a write, each reset around a
+write, the list of rebuilt registers, and the new gate and scan flops against
+the sections on clock gating and scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - low
+     - 9 is written to ``PERCENTILE`` before the ``DESC3`` write of a
+       frame-start descriptor, which waits in the queue behind a running
+       pass. A register-port reset alone during that pass sets P to 7, the
+       queue goes on, and the frame-start pass is taken with P = 7. The
+       interface specification says that such a write always applies to the
+       pass.
+     - The interface specification and the reset table state that a
+       register-port reset sets P to 7 for every pass taken after it, queued
+       passes included, so software writes P again after that reset. A copy
+       of P in each queue entry would add 64 flops to the queue, which the
+       ECO does not take.
+     - open
