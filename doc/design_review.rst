@@ -342,7 +342,7 @@ the sections on clock gating and scan.
      - failing case
      - fix
      - test or run
-   * - P1
+   * - E1
      - low
      - 9 is written to ``PERCENTILE`` before the ``DESC3`` write of a
        frame-start descriptor, which waits in the queue behind a running
