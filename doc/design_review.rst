@@ -354,5 +354,5 @@ the sections on clock gating and scan.
        register-port reset sets P to 7 for every pass taken after it, queued
        passes included, so software writes P again after that reset. A copy
        of P in each queue entry would add 64 flops to the queue, which the
-       ECO does not take.
+       ECO does not take. Both documents now say so.
      - open

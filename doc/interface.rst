@@ -310,9 +310,10 @@ Outcomes where requests meet
        uses the new P when ``bvalid`` rises at an earlier edge, and the old
        P when it rises at that edge or later, in which case the write applies
        to the next pass loaded. That edge is not seen at the ports. A write
-       accepted before the descriptor's ``DESC3`` write always applies to the
-       pass, and a write whose ``bvalid`` rises at or after the pass's first
-       ``m_axis`` transfer never does (new in 1.1)
+       accepted before the descriptor's ``DESC3`` write applies to the pass
+       unless a register-port reset comes between them, and a write whose
+       ``bvalid`` rises at or after the pass's first ``m_axis`` transfer
+       never does (new in 1.1)
    * - write to ``PERCENTILE`` during a frame-start pass
      - the pass and its histogram keep the P they were loaded with, and the
        write applies to the next pass that is loaded (new in 1.1)
@@ -325,6 +326,10 @@ Outcomes where requests meet
      - ignored, BRESP is SLVERR (new in 1.1)
    * - write to ``PERCENTILE`` with ``wstrb[0]`` clear
      - no effect whatever ``wdata`` holds, BRESP is OKAY (new in 1.1)
+   * - register-port reset while descriptors are queued
+     - P is 7 for every pass taken after the reset, queued passes included,
+       since passes take P when they are loaded; software writes P again
+       after such a reset (new in 1.1)
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
      - the pending k keeps whichever comes last, the write or the
        histogram's result; the result is written 67 cycles after the pass's

@@ -414,7 +414,8 @@ reset term clock only registers without a reset.
      - 8 ``reg_clk`` cycles
      - clears the AXI4-Lite interface and the registers of the register
        port (``CONTROL``, ``IRQ_STATUS``, ``ERROR_INFO[2:0]``, ``DESC*``,
-       ``DET_*``), and sets ``PERCENTILE`` to 7 (new in 1.1). Every clock
+       ``DET_*``), and sets ``PERCENTILE`` to 7, which then holds for every
+       pass taken after the reset, queued passes included (new in 1.1). Every clock
        gate of the register port is held open while it is asserted. The
        running pass, the queued descriptors and the values kept in the core
        (k, counts) go on.

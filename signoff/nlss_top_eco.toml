@@ -9,11 +9,13 @@ synth = "build/nlss_top_eco/1_synth.v"
 def = "build/nlss_top_eco/final.def"
 gds = "build/nlss_top_eco/final.gds"
 
-# placement is left out, since the gates of the old cones are removed; the goal on moved cells holds every
-# other cell of the start in place
+# netlist and logic are left out, since the change is functional; placement, since the gates of the old
+# cones are removed, and the goal on moved cells holds every other cell of the start in place; base layers,
+# since new cells take free sites. The supply's own layers above the signals are kept
 [frozen]
 start = "build/nlss_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
 except = ["u_regs.percentile*", "u_regs.u_percentile_gate.u_icg", "u_sequencer.load_percentile*"]
 reason = "the register PERCENTILE, its clock gate and the pass's copy of P are new sinks of the clock trees"
 

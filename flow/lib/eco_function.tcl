@@ -4,13 +4,11 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/timing.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set ::eco_touched [dict create]
 set ::eco_new {}
 set ::eco_registers {}
 set ::eco_removed 0
-set ::eco_rerouted [dict create]
 
 # cells of the start, which keep their places
 set ::eco_start [dict create]
@@ -114,6 +112,7 @@ proc unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+
 # each new cell starts at the mean place of the placed cells that share its signal nets, leaves first, then
 # the detailed placement moves it to free sites while every cell of the start stays locked
 proc signal_neighbours {inst} {
@@ -322,19 +321,6 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 
-# nets that the repair left without wires are routed again, since the router does not see them otherwise
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $::eco_start [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $::eco_rerouted [$net getName]]} continue
-    if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    dict set ::eco_rerouted [$net getName] 1
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets of new cells without wires after the repair"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_repair_congestion.rpt
 detailed_route -output_drc $::env(REPORTS)/eco_repair_drc.rpt -verbose 1
 set markers [router_markers]
