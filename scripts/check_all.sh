@@ -33,6 +33,7 @@ step signoff_partition_function signoff run signoff/nlss_diffusion.toml --only $
 
 # release 1.1: the change applied to a copy of the sources, and sign-off's function checks on that copy
 step eco_sources make eco-src
+step eco_model_cases /usr/bin/python3 build/eco/src/model/make_cases.py --check --output tests/cases
 step signoff_eco_function signoff run signoff/nlss_top_eco.toml --only ${ECO_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 
 # both levels through placement, the partition's equivalence, and the floorplan, scan and threshold targets

@@ -41,3 +41,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# bad inputs of the bench's checks of PERCENTILE, each on the copy of the sources that the build patches
+[[fault]]
+patch = "tests/cases/bench_faults/percentile_ignored.patch"
+fails = "bench:run/test=cameras"
+
+[[fault]]
+patch = "tests/cases/bench_faults/percentile_out_of_range.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+patch = "tests/cases/bench_faults/percentile_not_loaded.patch"
+fails = "bench:run/test=cameras"
