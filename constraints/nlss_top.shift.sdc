@@ -21,9 +21,7 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 set_max_transition 250 [current_design]
 set_max_fanout 32 [current_design]
 
-# shift: every scan flop takes its scan input, every clock gate is open and the reset pins
-# drive the synchronized resets directly
-set_case_analysis 1 [get_ports scan_en]
+# shift: the reset pins drive the synchronized resets directly
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads of the tester
@@ -34,7 +32,9 @@ set_load 4 [get_ports cand_*]
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
-# every port at 40% of the shift period, the register port on its own clock
+# every port at 40% of the shift period, the register port on its own clock. scan_en has no case analysis
+# here, so that its change between shift and capture is timed from the port into the scan input select of
+# every scan flop and the test input of every clock gate
 set register_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
   s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
 set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
