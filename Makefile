@@ -394,7 +394,11 @@ POWER := $(BUILD)/power
 POWER_RUNS := workload idle bypass
 POWER_WINDOW_workload := pass
 POWER_WINDOW_idle := idle
-POWER_WINDOW_bypass := bypass
+
+# the bypass run measures whole full-width rows between the fill and the drain of the two active partitions,
+# which would take a third of a short frame's pass
+POWER_WINDOW_bypass := bypass_steady
+POWER_CASE_bypass := bypass_wide
 POWER_FOLDER_workload ?= $(POWER)/workload
 POWER_FOLDER_idle ?= $(POWER)/idle
 POWER_FOLDER_bypass ?= $(POWER)/bypass
@@ -451,7 +455,7 @@ $(POWER)/traced/Vnlss_tb: $(power_bench_inputs)
 	  > $(POWER)/traced.log 2>&1,build_traced,power) ) || { echo "FAIL power: no bench, see $(POWER)/traced.log"; exit 1; }
 
 # each run's activity in its window, and its power
-power_plusargs = +test=$* +period_ns=$(BENCH_PERIOD_NS)
+power_plusargs = +test=$* $(if $(POWER_CASE_$*),+case=$(POWER_CASE_$*)) +period_ns=$(BENCH_PERIOD_NS)
 .PRECIOUS: $(POWER)/%/activity.txt
 $(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call hash,scripts/power_window.sh scripts/power_activity.py)
 	@mkdir -p $(@D)
@@ -459,6 +463,7 @@ $(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call
 	  TRACED_RUN="$(call netlist_sim,nlss_tb,$(POWER)/traced,$(power_plusargs))" \
 	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,power) ) \
 	  || { grep '^FAIL' $(@D)/window.log || echo "FAIL power $*: see $(@D)/window.log"; exit 1; }
+$(POWER)/bypass/activity.txt: $(call hash,$(addprefix tests/cases/$(POWER_CASE_bypass)/,count.hex passes.hex input.hex output.hex))
 $(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl constraints/nlss_top.func.sdc)
 	@( $(call timed,LIBS="$(POWER_LIBS)" NETLISTS="$(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v" TOP=nlss_top \
 	  SDC=constraints/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
@@ -469,7 +474,8 @@ $(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts
 .PHONY: check-power
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_FOLDER_$(run))/power.txt)
 	@$(PYTHON) scripts/check_power.py --workload $(POWER_FOLDER_workload) --idle $(POWER_FOLDER_idle) \
-	  --bypass $(POWER_FOLDER_bypass) --bypass-case tests/cases/bypass --limits signoff/nlss_top.limits.toml \
+	  --bypass $(POWER_FOLDER_bypass) --bypass-case tests/cases/$(POWER_CASE_bypass) \
+	  --bypass-window $(POWER_WINDOW_bypass) --limits signoff/nlss_top.limits.toml \
 	  --disabled-mw $(DISABLED_MACRO_MW) --idle-limit $(IDLE_POWER_LIMIT) --bypass-limit $(BYPASS_POWER_LIMIT) \
 	  --coverage $(ACTIVITY_COVERAGE) --netlists $(POWER_INPUTS)/netlists.txt --basis "$(POWER_BASIS)"
 
@@ -779,7 +785,8 @@ report_run = --run $(word 1,$(subst :, ,$(2))) $(word 2,$(subst :, ,$(2))) \
   $(REPORTS_WORK)/$(word 2,$(subst :, ,$(2)))/power.txt $(REPORTS_POWER)/$(word 2,$(subst :, ,$(2)))/power.txt.json
 report_power = $(PYTHON) scripts/report_power.py $(foreach run,$(REPORT_RUNS),$(call report_run,$(1),$(run))) \
   --rtl $(lastword $(RTL_nlss_top)) --partition-master nlss_diffusion --limits signoff/nlss_top.limits.toml \
-  --disabled-mw $(DISABLED_MACRO_MW) --bypass-case tests/cases/bypass --libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" \
+  --disabled-mw $(DISABLED_MACRO_MW) --bypass-case tests/cases/$(POWER_CASE_bypass) \
+  --bypass-window $(POWER_WINDOW_bypass) --libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" \
   --clock clk --netlists $(REPORTS_POWER)/inputs/netlists.txt --idle-limit $(IDLE_POWER_LIMIT) \
   --bypass-limit $(BYPASS_POWER_LIMIT) --out $(2)/power.txt --excerpt $(REPORTS_WORK)/$(notdir $(2))_power.txt
 

@@ -91,14 +91,46 @@ def verdict(ok, name, text):
     return ok
 
 
-def idle_units(case, pass_index):
+def pass_words(case, pass_index):
     with open(os.path.join(case, "passes.hex")) as passes:
         words = [int(line, 16) for line in passes if line.strip()]
-    control = words[8 * pass_index + 1]
+    return words[8 * pass_index:8 * pass_index + 8]
+
+
+def idle_units(case, pass_index):
+    control = pass_words(case, pass_index)[1]
     units = [f"u_diffusion{partition}" for partition in range(4) if control >> partition & 1]
     if not control >> 9 & 1:
         units.append("u_detector")
     return units
+
+
+def frame_size(case, pass_index):
+    size = pass_words(case, pass_index)[0]
+    return size & 0x3FF, size >> 16 & 0x1FF
+
+
+# the input rows of a window, as the bench printed them with the window's times; None where it printed none
+def window_rows(folder, window):
+    figures = {}
+    with open(os.path.join(folder, "bench.log")) as log:
+        for line in log:
+            words = line.split()
+            if len(words) == 3 and words[0] == "FIGURE":
+                figures[words[1]] = words[2]
+    if f"{window}_first_row" not in figures or f"{window}_rows" not in figures:
+        return None
+    return int(figures[f"{window}_first_row"]), int(figures[f"{window}_rows"])
+
+
+def frame_text(case, pass_index, folder, window):
+    width, height = frame_size(case, pass_index)
+    rows = window_rows(folder, window)
+    if rows is None:
+        return None
+    first, count = rows
+    return (f"pass {pass_index} of {case}, a {width}x{height} frame, window of input rows {first} to "
+            f"{first + count - 1} ({count} of {height})")
 
 
 def belongs(name, unit):
@@ -112,6 +144,7 @@ def main():
     parser.add_argument("--bypass", required=True)
     parser.add_argument("--bypass-case", required=True)
     parser.add_argument("--bypass-pass", type=int, default=0)
+    parser.add_argument("--bypass-window", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--disabled-mw", type=float, required=True)
     parser.add_argument("--idle-limit", type=float, required=True)
@@ -173,11 +206,17 @@ def main():
     bypass_mw = bypass.cells_mw + bypass_macros_mw
     ratio = bypass_mw / full_mw
     units = idle_units(arguments.bypass_case, arguments.bypass_pass)
-    ok &= verdict(ratio <= arguments.bypass_limit, "bypass",
-                  f"total {bypass_mw:.2f} mW (standard cells {bypass.cells_mw:.2f}, macros {bypass_macros_mw:.2f} "
-                  f"with {bypass.enabled_count()} of {len(bypass.enabled)} enabled), {100 * ratio:.1f}% of the "
-                  f"full load's {full_mw:.2f} mW, at most {100 * arguments.bypass_limit:g}%; idle units "
-                  f"{', '.join(units)}; {bypass.where(netlists)}")
+    frame = frame_text(arguments.bypass_case, arguments.bypass_pass, arguments.bypass, arguments.bypass_window)
+    if frame is None:
+        ok &= verdict(False, "bypass", f"no FIGURE {arguments.bypass_window}_first_row and "
+                      f"{arguments.bypass_window}_rows in {os.path.join(arguments.bypass, 'bench.log')}")
+    else:
+        ok &= verdict(ratio <= arguments.bypass_limit, "bypass",
+                      f"total {bypass_mw:.2f} mW (standard cells {bypass.cells_mw:.2f}, macros "
+                      f"{bypass_macros_mw:.2f} with {bypass.enabled_count()} of {len(bypass.enabled)} enabled), "
+                      f"{100 * ratio:.1f}% of the full load's {full_mw:.2f} mW, at most "
+                      f"{100 * arguments.bypass_limit:g}%; idle units {', '.join(units)}; {frame}; "
+                      f"{bypass.where(netlists)}")
 
     # no macro of an idle unit enabled
     enabled = sorted(name for name, (master, on) in idle.enabled.items() if on)

@@ -7,7 +7,7 @@ import sys
 import tomllib
 from collections import defaultdict, deque
 
-from check_power import idle_units
+from check_power import frame_text, idle_units
 from report_format import Failure, library_corner, plain, read_numbers, require, table, unparsed
 
 RUN_TITLES = {
@@ -309,6 +309,11 @@ def report(arguments):
     runs = {label: Run(label, test, units_path, result, check, units, partitions, arguments.clock)
             for label, test, units_path, result, check in arguments.run}
     bypassed = idle_units(arguments.bypass_case, 0)
+    bypass_folder = os.path.dirname(runs["partial"].result["activity"][0])
+    require([os.path.join(bypass_folder, "bench.log")])
+    frame = frame_text(arguments.bypass_case, 0, bypass_folder, arguments.bypass_window)
+    if frame is None:
+        raise Failure(f"no rows of the window {arguments.bypass_window} in {os.path.join(bypass_folder, 'bench.log')}")
 
     top_rows = units + [CLOCK_ROW, OPEN_ROW]
     summary = []
@@ -326,7 +331,7 @@ def report(arguments):
             summary.append([label] + row_text(level, values)[:1] + row_text(level, values)[2:9])
         title = f"{RUN_TITLES[label]}, bench run {run.test}, window {run.start_ns:.3f} to {run.end_ns:.3f} ns"
         if label == "partial":
-            title += f", idle units {', '.join(bypassed)}"
+            title += f", idle units {', '.join(bypassed)}, {frame}"
         body = [row_text(row_name, values) for row_name, values in top_lines
                 if row_name != OPEN_ROW or values["instances"]]
         body.append(row_text("top level", top_total))
@@ -336,7 +341,8 @@ def report(arguments):
         sections += [title + ", mW", "", table(HEADER, body), "",
                      f"{run.traced_cells} cells of the top were counted by their connections, "
                      f"{run.open_cells} of them with no unit.", ""]
-        excerpt.append(f"{label}: standard cells {block['cells']:.3f} mW, clock tree {block['clock']:.3f} mW, "
+        case = f"{frame}, " if label == "partial" else ""
+        excerpt.append(f"{label}: {case}standard cells {block['cells']:.3f} mW, clock tree {block['clock']:.3f} mW, "
                        f"macros {block['specified']:.2f} mW by the specification * ({block['model']:.2f} mW by "
                        f"the models *), total {block['cells'] + block['clock'] + block['specified']:.2f} mW *, "
                        f"window {run.start_ns:.3f} to {run.end_ns:.3f} ns")
@@ -420,6 +426,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--disabled-mw", type=float, required=True)
     parser.add_argument("--bypass-case", required=True)
+    parser.add_argument("--bypass-window", required=True)
     parser.add_argument("--libs", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--netlists", required=True)
