@@ -269,15 +269,23 @@ chain files of the hand-off views.
 
 The longest chain needs 2,568 shift cycles, 25.7 us at 100 MHz. In shift,
 every port has 4 ns of the 10 ns period outside the block, counted from the
-mean clock arrival, with minimum delays of 0. In run rel3 the shift mode had
-5,591.3 ps of setup slack at SS and 8.4 ps of hold slack at FF, and 5,563.3
-ps and 5.5 ps timed flat over both levels.
+mean clock arrival, with minimum delays of 0. In run rel3, with ``scan_en``
+held at 1, the shift mode had 5,591.3 ps of setup slack at SS and 8.4 ps of
+hold slack at FF, and 5,563.3 ps and 5.5 ps timed flat over both levels.
 
 ``scan_en`` reaches every scan flop and the test input of every clock gate.
-The constraints hold it at 1 in shift and at 0 in the functional mode, so a
-change of ``scan_en`` is timed in neither. The SoC's test controller must
-therefore change it only while both clock pins are held low, and close its
-settling before the next edge on its own side.
+The functional constraints hold it at 0. The shift constraints leave it free,
+so its change between shift and capture is timed from the port at the shift
+clock, with the same 4 ns and minimum of 0 as every other port, into the scan
+select of every scan flop and the test input of every clock gate. In run se1
+these paths had 4,245.5 ps of setup slack at SS timed flat, and missed hold
+by up to 78.1 ps at SS and 35.1 ps at FF into 63 and 86 of the top's own
+flops, since the layout flow never timed them. The partitions' ``scan_en``
+paths held with 256.1 ps and 130.6 ps flat. Until the misses are repaired,
+the SoC's test controller must change ``scan_en`` only while both clock pins
+are low and at least 2 ns before the next rising edge. That leaves the hold
+side half a shift period and covers the 1.75 ns that the slowest ``scan_en``
+path needs at SS, flat.
 
 Power
 -----
@@ -592,10 +600,11 @@ What was not checked
 - The drop is static, with ideal supplies at the feed points. Dynamic drop
   and electromigration were not analysed. Power comes from activity without
   cell delays, so glitch power is left out.
-- Scan was simulated in shift only, without delays. Capture, test patterns,
-  fault coverage and a change of ``scan_en`` were neither timed nor
-  simulated. Equivalence was checked with ``scan_en`` at 0 and the scan
-  outputs left out.
+- Scan was simulated in shift only, without delays. Capture at the
+  functional clock, test patterns and fault coverage were neither timed nor
+  simulated. A change of ``scan_en`` and capture at the shift clock are timed
+  in the shift mode (run se1) but were not simulated. Equivalence was
+  checked with ``scan_en`` at 0 and the scan outputs left out.
 - The search for clock-domain crossings did not cover the shift mode.
 - The skew between the ``clk`` and ``reg_clk`` pins has no budget, and the
   crossings were timed with coincident edges only.

@@ -298,6 +298,17 @@ files made the run.
      - 0, DRC 0 beyond stock
      - equal to rec1
      - `Hold repair at its causes`_
+   * - se1
+     - e185b1f
+     - both
+     - sign-off timing alone (``--only slack``) and flat timing of the shift mode on rel3's final layouts, with ``scan_en`` timed in shift
+     - +32.0 (partition), +54.9 (top)
+     - 0
+     - -19.5 and -73.7 in shift at SS from ``scan_en``, +9.7 and +8.4 in the functional mode at FF
+     - not run
+     - not run
+     - equal to rel3
+     - `scan_en in the shift mode`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -308,3 +319,4 @@ files made the run.
 .. include:: nlss_top_flat_eco.rst
 .. include:: handoff_views.rst
 .. include:: hold_at_cause.rst
+.. include:: scan_enable_shift.rst
