@@ -129,8 +129,8 @@ def frame_text(case, pass_index, folder, window):
     if rows is None:
         return None
     first, count = rows
-    return (f"pass {pass_index} of {case}, a {width}x{height} frame, window of input rows {first} to "
-            f"{first + count - 1} ({count} of {height})")
+    return (f"pass {pass_index} of {case}, a {width}x{height} frame, its input rows {first} to "
+            f"{first + count - 1} ({count} of {height}) in the window")
 
 
 def belongs(name, unit):
