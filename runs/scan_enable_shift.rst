@@ -96,11 +96,31 @@ gate. In the top the misses are mostly the register port's flops on
 Flat, the partitions' own ``scan_en`` paths come through the top's tree and
 hold with more than 130 ps.
 
-The misses stand in ``signoff/pending``. Each needs hold buffers on its
+The misses stand in ``signoff/pending``, each with its figures. Each needs hold buffers on its
 ``scan_en`` branch, which is a change of the frozen layouts and was not
 made here. A flow that leaves ``scan_en`` free in its own constraints would
 repair these paths with the others. Until then the test controller's rule in
 the integration notes (section "Scan") keeps the hold side safe.
+
+Other timing checks
+-------------------
+
+Sign-off's other timing checks
+(``--only sdc,constrained,exceptions,clocks,electrical``) on the same
+layouts passed at both levels but for one item. Against rel3, the case
+analysis on ``scan_en`` is gone from the exceptions (one in the partition in
+place of two, ten in the top in place of eleven), and 21,748 endpoints are
+timed in the partition in place of 17,510, 24,922 in the top in place of
+20,091::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+
+A port that switches needs a buffer ahead of its loads. ``scan_en`` was
+constant in both modes, so neither level's flow buffered it, and both levels
+fail this item now. It stands in ``signoff/pending`` beside the hold misses
+and needs the same kind of layout change. The search for crossings
+(``--only crossings``) passed at both levels, with ``scan_en`` taken as 0 as
+before.
 
 Not checked: a simulation of a change of ``scan_en`` between shift and
 capture, and the hand-off constraints of the shift mode, which follow the
