@@ -309,6 +309,17 @@ files made the run.
      - not run
      - equal to rel3
      - `scan_en in the shift mode`_
+   * - pw1
+     - de2cb90
+     - both
+     - ``make check-power`` on rel3's final netlists, the bypass run on a steady window of a 512x384 frame (every item passed, 66 minutes)
+     - not timed
+     -
+     -
+     - not run
+     - not run
+     - equal to rel3
+     - `Bypass power at steady state`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -320,3 +331,4 @@ files made the run.
 .. include:: handoff_views.rst
 .. include:: hold_at_cause.rst
 .. include:: scan_enable_shift.rst
+.. include:: bypass_steady_power.rst

@@ -16,9 +16,15 @@ of the partition and of the top with the release bars (`--release`), and
 passed every own check that the sign-off command does not make: flat timing
 and skew across both levels, scan shift through the routed netlists, the
 threshold mix, the power rules, the combined IR drop, the hand-off views and
-the report generators. Nothing is pending (`signoff/pending` does not exist).
-The release notes (`doc/release_notes.rst`) list what is handed over, the
-known limits and the watch points. Later commits change documents only.
+the report generators. The release notes (`doc/release_notes.rst`) list
+what is handed over, the known limits and the watch points.
+
+Later commits change documents, the shift constraints and the power check's
+bypass run. Since commit e185b1f the shift constraints time `scan_en`, which
+the layout flow never saw. Its hold misses in shift at both levels and in the
+flat timing, and its port without a buffer at both levels (run se1), stand in
+`signoff/pending` until the layouts are repaired, so neither level signs off
+on the current constraints.
 
 The RTL is frozen at commit 46c8afd. The outlines are frozen in the flow and
 stand as goals in the specification's limits:
@@ -41,6 +47,7 @@ on extracted wires.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | rel3 |
 | clock, top | 888.9 ps | setup +54.9 ps, hold +8.4 ps, every mode and corner | rel3 |
 | clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.51 ps at FF, both modes | rel3 (`check-flat`) |
+| `scan_en` in shift | setup and hold at every corner | setup +4,245.5 ps flat at SS, hold -19.5 ps partition, -73.7 ps top and -78.1 ps flat at SS (pending) | se1 |
 | skew in the core domain | 100 ps | flat 27.7 ps at SS between related registers (36.2 ps over all); partition 21.6 ps, top 28.9 ps by level | rel3 |
 | partition insertion delay | about 150 ps | 147.4 ps at SS | rel3 |
 | pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel3 (bench `workload`) |
@@ -49,7 +56,7 @@ on extracted wires.
 | channels | at most 12 um | 10.26 um | `make ci` at 10e234d (`check-floorplan`) |
 | static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (1.94% at the measured load, u_diffusion2 on VDD), 2.69% of the slow corner's 0.63 V; partition 0.26% and top 1.74% in each level's sign-off | rel3 (`check-ir`, sign-off) |
 | idle power | at most 15% of full-load cell power | 3.00% (1.69 of 56.36 mW) | rel3 (`check-power`) |
-| bypass power | at most 60% of full load | 43.1% (67.25 of 155.91 mW) | rel3 |
+| bypass power | at most 60% of full load | 46.4% (72.28 of 155.91 mW), steady window of 375 full-width rows of a 512x384 frame | pw1 (`check-power`) |
 | idle macros | none enabled in idle and bypass runs | none of 30 (idle), none of the 16 of the idle units (bypass) | rel3 |
 | gated flops | at least 95% | partition 100.0% (4,017 of 4,018), top 98.2%, flat 99.6% from the two counts | `make ci` at 10e234d (`check-floorplan`) |
 | SLVT share | at most 35% | partition 12.0%, top 5.3% | rel3 (`check-vt`) |
@@ -99,7 +106,9 @@ all passing, mutants and coverage above their bars), constraints for both
 modes, both levels routed to GDS with a whole sign-off run each, the ECO
 stage on the routed top, flat timing and skew, the power, IR, scan,
 threshold, clock-gating, four-state and floorplan checks, the hold repair by
-class, the hand-off views and reports, and release 1.0. Nothing is open.
+class, the hand-off views and reports, and release 1.0. Open: the hold
+misses of `scan_en` in the shift mode and its unbuffered port (run se1,
+`signoff/pending`).
 The release notes list the known limits and the watch points (sections
 "Known limits" and "Watch points").
 
