@@ -104,8 +104,19 @@ to a sixth of the plain bench's speed. The bypass figure rose from 43.1% to
 46.4% of the full load, by 5.0 mW, all of it in the standard cells, and
 stays inside the 60% limit with 21.3 mW to spare.
 
+The power report generator, run by hand on pw1's outputs and the units of
+each run (``make build/reports/RUN/units.txt``), names the same frame and
+rows in its partial-load section and its excerpt, and fails on a window that
+the bench did not print::
+
+    Partial load, two partitions bypassed, bench run bypass, window 4192.692 to 174689.136 ns, idle units
+      u_diffusion1, u_diffusion2, u_detector, pass 0 of tests/cases/bypass_wide, a 512x384 frame, its input
+      rows 9 to 383 (375 of 384) in the window, mW
+    FAIL report power: no rows of the window no_such_window in build/power_final/bypass/bench.log
+
 Not checked: the power of the whole frame with its fill and drain, which the
-steady window leaves out. The check's new branch, which fails where the bench printed no rows for
+steady window leaves out, and ``make reports`` itself, which follows
+``make handoff`` and the whole sign-off runs. The check's new branch, which fails where the bench printed no rows for
 the window, was seen to fail once on a copy of the bypass run's log without
 those figures::
 
