@@ -71,7 +71,7 @@ index 682afe3..962a9be 100644
  ``tlast`` on the last beat of each output row. Every case starts from a core
  reset, so the frame count in the marker word counts from the case's first
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 276985c..9d2e9d6 100644
+index d6fd4f2..e0c00c7 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -11,12 +11,14 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
@@ -169,33 +169,21 @@ index 276985c..9d2e9d6 100644
  
      def files(self):
          passes = [word for entry in self.passes for word in entry]
-@@ -131,7 +165,7 @@ class Case:
-         outputs = np.concatenate(self.outputs) if self.outputs else np.zeros(0, dtype=np.int64)
-         registers = [value for address, data in self.registers for value in ("%03X" % address, "%08X" % data)]
-         registers += ["%03X" % END_ADDRESS, "%08X" % 0]
--        return {
-+        files = {
-             "count.hex": ["%08X" % len(self.passes)],
-             "passes.hex": ["%08X" % word for word in passes],
-             "input.hex": ["%08X" % word for word in inputs],
-@@ -140,6 +174,16 @@ class Case:
+@@ -140,6 +174,13 @@ class Case:
              "kbins.hex": ["%08X" % word for entry in self.kbins for word in entry],
              "regs.hex": registers,
          }
 +        if self.percentile_file:
-+            if not self.candidates:
-+                del files["cand.hex"]
 +            files["percentile.hex"] = ["%08X" % value for value in self.percentiles]
 +        if self.generated is not None:
 +            parameters, value, count = self.generated
 +            del files["input.hex"], files["output.hex"]
 +            files["image.hex"] = ["%08X" % word for word in parameters]
 +            files["checksum.hex"] = ["%08X" % value, "%08X" % count]
-+        return files
  
- 
- # cases
-@@ -249,8 +293,51 @@ def crossing():
+         # a case without the detector has no candidate file, which the bench then does not read
+         if not self.candidates:
+@@ -263,8 +304,51 @@ def crossing():
      return case
  
  
@@ -241,14 +229,14 @@ index 276985c..9d2e9d6 100644
 +    return case
 +
 +
- CASES = {"workload": workload, "frame": frame, "bypass": bypass, "sizes": sizes, "cameras": cameras,
--         "crossing": crossing}
-+         "crossing": crossing, "percentile": percentile, "percentile_load": percentile_load,
+ CASES = {"workload": workload, "frame": frame, "bypass": bypass, "bypass_wide": bypass_wide, "sizes": sizes,
+-         "cameras": cameras, "crossing": crossing}
++         "cameras": cameras, "crossing": crossing, "percentile": percentile, "percentile_load": percentile_load,
 +         "percentile_large": percentile_large}
  
  
  # output
-@@ -270,9 +357,9 @@ def report(case):
+@@ -284,9 +368,9 @@ def report(case):
            (case.name, len(case.passes), case.input_words, case.output_words, case.candidate_words))
      for index, text in enumerate(counts):
          print("  pass %d: %s" % (index, text))
@@ -552,7 +540,7 @@ index 72e039b..e98d07e 100644
      .k_write_camera   (k_camera),
      .k_write_bin      (k_bin),
 diff --git a/tb/nlss_tb.sv b/tb/nlss_tb.sv
-index 44244bd..d2608f5 100644
+index c24cc61..2651905 100644
 --- a/tb/nlss_tb.sv
 +++ b/tb/nlss_tb.sv
 @@ -22,16 +22,21 @@ module nlss_tb;
@@ -597,7 +585,7 @@ index 44244bd..d2608f5 100644
    longint      first_input_cycle [0:MAX_PASSES-1];
    longint      last_output_cycle [0:MAX_PASSES-1];
    realtime     first_input_time [0:MAX_PASSES-1];
-@@ -233,6 +244,7 @@ module nlss_tb;
+@@ -236,6 +247,7 @@ module nlss_tb;
    typedef struct {
      logic [11:0] address;
      logic [3:0]  strobe;
@@ -605,7 +593,7 @@ index 44244bd..d2608f5 100644
      realtime     accept_time;
    } access_t;
  
-@@ -366,9 +378,22 @@ module nlss_tb;
+@@ -369,9 +381,22 @@ module nlss_tb;
        return (height << 16) | width;
      endfunction
  
@@ -628,12 +616,13 @@ index 44244bd..d2608f5 100644
        return synthetic_word(job.base, index);
      endfunction
  
-@@ -397,13 +422,26 @@ module nlss_tb;
+@@ -400,15 +425,26 @@ module nlss_tb;
        expected = output_word(job, out_index);
        expected_last = ((out_index + 1) % job.width) == 0;
        expected_user = out_index == 0;
-+      if (out_index == 0 && job.tag < MAX_PASSES)
-+        first_output_time[job.tag] = $realtime;
+-      if (out_index == 0 && job.kind == KIND_CASE && job.tag < MAX_PASSES)
++      if (out_index == 0 && (job.kind == KIND_CASE || job.kind == KIND_GENERATED) && job.tag < MAX_PASSES)
+         first_output_time[job.tag] = $realtime;
 +
 +      // a generated pass is checked by the checksum of its words
 +      if (job.kind == KIND_GENERATED) begin
@@ -656,7 +645,7 @@ index 44244bd..d2608f5 100644
            last_output_cycle[job.tag] = cycle;
            last_output_time[job.tag] = $realtime;
          end
-@@ -464,7 +502,7 @@ module nlss_tb;
+@@ -469,7 +505,7 @@ module nlss_tb;
  
      static function automatic bit word_mapped(logic [11:0] address);
        return address[11:2] <= ADDRESS_ERROR_INFO[11:2] ||
@@ -665,7 +654,7 @@ index 44244bd..d2608f5 100644
               (address[11:2] >= ADDRESS_K_CAM0[11:2] && address[11:2] <= ADDRESS_K_CAM0[11:2] + 10'd5);
      endfunction
  
-@@ -504,8 +542,16 @@ module nlss_tb;
+@@ -509,8 +545,16 @@ module nlss_tb;
        return when - core_release_times[last] > 2.0 * period * LEAVE_RESET_REG_CYCLES ? 0 : 1;
      endfunction
  
@@ -683,7 +672,7 @@ index 44244bd..d2608f5 100644
          if (core_reset_before(access.accept_time, rise_time) == 2) begin
            late_writes_checked = late_writes_checked + 1;
            if (response !== SLVERR)
-@@ -539,6 +585,11 @@ module nlss_tb;
+@@ -544,6 +588,11 @@ module nlss_tb;
          end
          ADDRESS_PASS_COUNT[11:2]: mask = state == 2 ? 32'h0000_FFFF : 32'h0;
          ADDRESS_ERROR_INFO[11:2]: mask = state == 2 ? 32'hFFFF_0000 : 32'h0;
@@ -695,7 +684,7 @@ index 44244bd..d2608f5 100644
          default: begin
            if (word_k_cam(access.address) && state == 2) begin
              mask = 32'h3F3F;
-@@ -546,9 +597,10 @@ module nlss_tb;
+@@ -551,9 +600,10 @@ module nlss_tb;
            end
          end
        endcase
@@ -708,7 +697,7 @@ index 44244bd..d2608f5 100644
          reset_value_reads = reset_value_reads + 1;
        if ((data & mask) !== (expected & mask))
          error($sformatf("read of %h with rvalid rising at %0t (core %s): %h, expected %h under mask %h",
-@@ -708,6 +760,14 @@ module nlss_tb;
+@@ -713,6 +763,14 @@ module nlss_tb;
  
      // case files
  
@@ -723,7 +712,7 @@ index 44244bd..d2608f5 100644
      static function automatic bit file_present(string path);
        int handle;
        handle = $fopen(path, "r");
-@@ -745,6 +805,11 @@ module nlss_tb;
+@@ -750,6 +808,11 @@ module nlss_tb;
        for (int index = 0; index < REG_WORDS; index++)
          case_regs[index] = 32'hFFF;
        $readmemh({directory, "/regs.hex"}, case_regs);
@@ -735,7 +724,7 @@ index 44244bd..d2608f5 100644
  
        // totals and consistency with the specification's rules
        input_total = 0;
-@@ -777,7 +842,18 @@ module nlss_tb;
+@@ -782,7 +845,18 @@ module nlss_tb;
          fatal($sformatf("case %s too large for the bench", name));
          return;
        end
@@ -755,7 +744,7 @@ index 44244bd..d2608f5 100644
          $readmemh({directory, "/input.hex"}, case_input, 0, input_total - 1);
          $readmemh({directory, "/output.hex"}, case_output, 0, output_total - 1);
        end
-@@ -852,7 +928,7 @@ module nlss_tb;
+@@ -857,7 +931,7 @@ module nlss_tb;
        logic [31:0] desc1;
        desc0 = pass_word(pass, 0);
        desc1 = pass_word(pass, 1);
@@ -764,7 +753,7 @@ index 44244bd..d2608f5 100644
                             pass});
        if (pass_word(pass, 7) != 0)
          cand_jobs.push_back('{KIND_CASE, case_cand_base[pass], int'(pass_word(pass, 7)), 1, pass});
-@@ -861,7 +937,8 @@ module nlss_tb;
+@@ -866,7 +940,8 @@ module nlss_tb;
      static function automatic void feed_case_pass(int pass);
        logic [31:0] desc0;
        desc0 = pass_word(pass, 0);
@@ -774,7 +763,7 @@ index 44244bd..d2608f5 100644
                              desc_width(desc0), pass});
      endfunction
  
-@@ -1229,6 +1306,7 @@ module nlss_tb;
+@@ -1248,6 +1323,7 @@ module nlss_tb;
          m_ready_percent = 100;
          cand_ready_percent = 100;
        end
@@ -782,7 +771,7 @@ index 44244bd..d2608f5 100644
      endtask
  
      static task automatic test_cameras();
-@@ -1236,6 +1314,7 @@ module nlss_tb;
+@@ -1255,6 +1331,7 @@ module nlss_tb;
        watchdog_cycles = 200000;
        apply_case_registers(1'b0);
        run_case_passes(0, case_pass_count - 1);
@@ -790,7 +779,7 @@ index 44244bd..d2608f5 100644
      endtask
  
      // register map checks ahead of the crossing run
-@@ -1577,6 +1656,7 @@ module nlss_tb;
+@@ -1596,6 +1673,7 @@ module nlss_tb;
        reg_expect(ADDRESS_STATUS, 32'h0, 32'h0001_1F03);
  
        irq_clear_meets_error();
@@ -798,7 +787,7 @@ index 44244bd..d2608f5 100644
      endtask
  
      // reset runs: mid-pass with six descriptors queued, in register traffic, in each cycle of a push
-@@ -1936,6 +2016,254 @@ module nlss_tb;
+@@ -1955,6 +2033,254 @@ module nlss_tb;
          error("no request was answered across a core reset");
      endtask
  
@@ -1053,7 +1042,7 @@ index 44244bd..d2608f5 100644
    endclass
  
    // design and stream rule checkers
-@@ -2071,7 +2399,8 @@ module nlss_tb;
+@@ -2090,7 +2416,8 @@ module nlss_tb;
          bench::error("s_axis beat taken with no beat offered by the bench");
        end else begin
          s_fire_count = s_fire_count + 1;
@@ -1063,7 +1052,7 @@ index 44244bd..d2608f5 100644
            first_input_cycle[feed_jobs[0].tag] = cycle;
            first_input_time[feed_jobs[0].tag] = $realtime;
          end
-@@ -2175,7 +2504,7 @@ module nlss_tb;
+@@ -2198,7 +2525,7 @@ module nlss_tb;
        aw_count = aw_count + 1;
        aw_pending = aw_pending + 1;
        last_aw_fire_time = $realtime;
@@ -1072,7 +1061,7 @@ index 44244bd..d2608f5 100644
      end
      if (w_fire) begin
        w_count = w_count + 1;
-@@ -2184,7 +2513,7 @@ module nlss_tb;
+@@ -2207,7 +2534,7 @@ module nlss_tb;
      if (ar_fire) begin
        ar_count = ar_count + 1;
        reads_open = reads_open + 1;
@@ -1081,15 +1070,17 @@ index 44244bd..d2608f5 100644
        if (rst_n === 1'b0 && reg_rst_n === 1'b1 && core_reg_edges >= 3)
          reads_in_core_reset = reads_in_core_reset + 1;
      end
-@@ -2425,6 +2754,7 @@ module nlss_tb;
+@@ -2448,8 +2775,8 @@ module nlss_tb;
        first_input_cycle[index] = 0;
        last_output_cycle[index] = 0;
        first_input_time[index] = 0.0;
-+      first_output_time[index] = 0.0;
-       last_output_time[index] = 0.0;
+-      last_output_time[index] = 0.0;
+       first_output_time[index] = 0.0;
++      last_output_time[index] = 0.0;
+       last_input_time[index] = 0.0;
        case_cand_base[index] = 0;
      end
-@@ -2454,6 +2784,7 @@ module nlss_tb;
+@@ -2479,6 +2806,7 @@ module nlss_tb;
        "reset_core": bench::test_reset(1'b1, 1'b0);
        "reset_reg": bench::test_reset(1'b0, 1'b1);
        "reset_both": bench::test_reset(1'b1, 1'b1);
