@@ -243,9 +243,15 @@ $(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: $(top_backend_inputs) $(call hash,f
     $(TOP)/final.odb)
 	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(TOP)/final.odb STAGE_OUT=$(ECO_TOP)/1_eco \
 	  ECO_EDITS=$(ECO_TOP)/edits.tcl $(call layout,flow/lib/eco_function.tcl,$(ECO_TOP)/logs/1_eco.log) > /dev/null,1_eco,nlss_top_eco)
+# the enable's port buffer and its hold in the shift mode, which release 1.0's layout never timed
+$(ECO_TOP)/2_scan_enable.odb $(ECO_TOP)/2_scan_enable.def &: $(top_backend_inputs) \
+    $(call hash,flow/lib/eco_scan_enable.tcl constraints/nlss_top.shift.sdc $(ECO_TOP)/1_eco.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) SDC=constraints/nlss_top.shift.sdc STAGE_IN=$(ECO_TOP)/1_eco.odb \
+	  STAGE_OUT=$(ECO_TOP)/2_scan_enable $(call layout,flow/lib/eco_scan_enable.tcl,$(ECO_TOP)/logs/2_scan_enable.log) \
+	  > /dev/null,2_scan_enable,nlss_top_eco)
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.lef $(ECO_TOP)/final.spef &: \
-    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_TOP)/1_eco.odb)
-	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/1_eco.odb STAGE_OUT=$(ECO_TOP)/final \
+    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_TOP)/2_scan_enable.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/2_scan_enable.odb STAGE_OUT=$(ECO_TOP)/final \
 	  $(call layout,flow/lib/finish.tcl,$(ECO_TOP)/logs/final.log) > /dev/null,final,nlss_top_eco)
 
 # the stream as the top's, with the same partition layout

@@ -6,6 +6,7 @@ logs=build/signoff_all
 mkdir -p "$logs"
 rm -f "$logs"/*.result
 declare -A running=()
+declare -A open_key=()
 order=()
 
 # a step writes its log and a result line; steps that do not depend on each other run side by side, each
@@ -14,8 +15,13 @@ run_step() {
   local name=$1
   shift
   local start=$(date +%s)
-  if "$@" > "$logs/$name.log" 2>&1; then
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
     echo "PASS $name ($(( $(date +%s) - start )) s)" > "$logs/$name.result"
+  elif [ $status -eq 3 ] || { [ -n "${open_key[$name]:-}" ] && grep -q "^${open_key[$name]} " signoff/pending 2>/dev/null; }; then
+    { echo "OPEN $name ($(( $(date +%s) - start )) s), every failed item on the pending list:"
+      grep -E '^(FAIL|ERROR) ' "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
   else
     { echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
       tail -n 25 "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
@@ -47,14 +53,17 @@ passed() {
   done
 }
 
-# a whole sign-off run of one level, passed only with its verdict SIGNOFF PASS
+# a whole sign-off run of one level, passed only with its verdict SIGNOFF PASS; OPEN, where every failure
+# stands on the pending list, is told apart and does not pass either
 whole_run() {
   rm -f "build/signoff/$2/report.json"
   make "$1"
   local verdict=$(/usr/bin/python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
     "build/signoff/$2/report.json")
   echo "verdict $2: ${verdict:-none}"
-  [ "$verdict" = PASS ]
+  [ "$verdict" = PASS ] && return 0
+  [ "$verdict" = OPEN ] && return 3
+  return 1
 }
 
 # a step that cannot start since a step that it needs failed
@@ -93,7 +102,9 @@ start_step signoff_eco after eco_layout whole_run signoff-nlss_top_eco nlss_top_
 
 # flat timing and skew of each top with the partition, from the whole runs' netlists and wires
 wait_for signoff_top
-start_step flat make check-flat
+start_step flat make check-flat-timing-func-slow check-flat-timing-func-fast check-flat-skew check-flat-bad
+open_key[flat_shift]=flat_timing_shift
+start_step flat_shift make check-flat-timing-shift-slow check-flat-timing-shift-fast
 wait_for signoff_eco
 start_step flat_eco make check-flat-eco
 
@@ -104,22 +115,27 @@ start_step ir_combined_eco after power_eco make check-ir-eco
 
 # hand-off views of both releases, each read back, and the IR and power reports, with their checksums; the
 # reports' generators must fail on bad inputs
-wait_for ir_combined ir_combined_eco flat flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes
+wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes
 start_step handoff make handoff
 wait_for handoff
 start_step reports_bad after handoff make reports-bad
 wait_for reports_bad
 
 failures=""
+opened=""
 passed_count=0
 for name in "${order[@]}"; do
   if passed "$name"; then
     passed_count=$((passed_count + 1))
+  elif grep -q '^OPEN ' "$logs/$name.result"; then
+    opened="$opened $name"
+    tail -n +2 "$logs/$name.result"
   else
     failures="$failures $name"
     tail -n +2 "$logs/$name.result"
   fi
 done
+echo "open:$opened"
 echo "checks:$failures"
-echo "$passed_count passed, $(( ${#order[@]} - passed_count )) failed"
-[ -z "$failures" ]
+echo "$passed_count passed, $(echo $opened | wc -w) open, $(echo $failures | wc -w) failed"
+[ -z "$failures" ] && [ -z "$opened" ]
