@@ -732,6 +732,13 @@ Setup, slew and hold are then repaired on the extracted wires by the new
 cells alone, with 25 ps of setup slack in hand. No cell of the start is
 resized.
 
+A second stage gives the top's ``scan_en`` a port buffer and repairs its hold
+in the shift mode on the nets of its buffer tree alone. The shift constraints
+time ``scan_en`` from release 1.1 on, and release 1.0's layout, repaired on
+the functional constraints where ``scan_en`` is 0, had neither (run record
+"scan_en in the shift mode"). The partition's own port buffer and its one
+hold miss stay open, since the partition is not changed.
+
 The ECO's sign-off configuration includes the top's limits unchanged, and a
 frozen table whose start is release 1.0's routed top. Ports, pins, pin order,
 outline and the clock trees are kept, but for the new registers and gate.
