@@ -540,7 +540,7 @@ index 72e039b..e98d07e 100644
      .k_write_camera   (k_camera),
      .k_write_bin      (k_bin),
 diff --git a/tb/nlss_tb.sv b/tb/nlss_tb.sv
-index c24cc61..2651905 100644
+index c24cc61..aab0de5 100644
 --- a/tb/nlss_tb.sv
 +++ b/tb/nlss_tb.sv
 @@ -22,16 +22,21 @@ module nlss_tb;
@@ -576,16 +576,15 @@ index c24cc61..2651905 100644
    int          case_pass_count = 0;
    int          case_input_total = 0;
    int          case_cand_base [0:MAX_PASSES-1];
-@@ -146,6 +155,8 @@ module nlss_tb;
+@@ -146,6 +155,7 @@ module nlss_tb;
    int          m_tuser_count = 0;
    int          m_passes_done = 0;
    int          cand_fire_count = 0;
 +  logic [31:0] output_checksum = CHECKSUM_START;
-+  realtime     first_output_time [0:MAX_PASSES-1];
    longint      first_input_cycle [0:MAX_PASSES-1];
    longint      last_output_cycle [0:MAX_PASSES-1];
    realtime     first_input_time [0:MAX_PASSES-1];
-@@ -236,6 +247,7 @@ module nlss_tb;
+@@ -236,6 +246,7 @@ module nlss_tb;
    typedef struct {
      logic [11:0] address;
      logic [3:0]  strobe;
@@ -593,7 +592,7 @@ index c24cc61..2651905 100644
      realtime     accept_time;
    } access_t;
  
-@@ -369,9 +381,22 @@ module nlss_tb;
+@@ -369,9 +380,22 @@ module nlss_tb;
        return (height << 16) | width;
      endfunction
  
@@ -616,7 +615,7 @@ index c24cc61..2651905 100644
        return synthetic_word(job.base, index);
      endfunction
  
-@@ -400,15 +425,26 @@ module nlss_tb;
+@@ -400,15 +424,26 @@ module nlss_tb;
        expected = output_word(job, out_index);
        expected_last = ((out_index + 1) % job.width) == 0;
        expected_user = out_index == 0;
@@ -645,7 +644,7 @@ index c24cc61..2651905 100644
            last_output_cycle[job.tag] = cycle;
            last_output_time[job.tag] = $realtime;
          end
-@@ -469,7 +505,7 @@ module nlss_tb;
+@@ -469,7 +504,7 @@ module nlss_tb;
  
      static function automatic bit word_mapped(logic [11:0] address);
        return address[11:2] <= ADDRESS_ERROR_INFO[11:2] ||
@@ -654,7 +653,7 @@ index c24cc61..2651905 100644
               (address[11:2] >= ADDRESS_K_CAM0[11:2] && address[11:2] <= ADDRESS_K_CAM0[11:2] + 10'd5);
      endfunction
  
-@@ -509,8 +545,16 @@ module nlss_tb;
+@@ -509,8 +544,16 @@ module nlss_tb;
        return when - core_release_times[last] > 2.0 * period * LEAVE_RESET_REG_CYCLES ? 0 : 1;
      endfunction
  
@@ -672,7 +671,7 @@ index c24cc61..2651905 100644
          if (core_reset_before(access.accept_time, rise_time) == 2) begin
            late_writes_checked = late_writes_checked + 1;
            if (response !== SLVERR)
-@@ -544,6 +588,11 @@ module nlss_tb;
+@@ -544,6 +587,11 @@ module nlss_tb;
          end
          ADDRESS_PASS_COUNT[11:2]: mask = state == 2 ? 32'h0000_FFFF : 32'h0;
          ADDRESS_ERROR_INFO[11:2]: mask = state == 2 ? 32'hFFFF_0000 : 32'h0;
@@ -684,7 +683,7 @@ index c24cc61..2651905 100644
          default: begin
            if (word_k_cam(access.address) && state == 2) begin
              mask = 32'h3F3F;
-@@ -551,9 +600,10 @@ module nlss_tb;
+@@ -551,9 +599,10 @@ module nlss_tb;
            end
          end
        endcase
@@ -697,7 +696,7 @@ index c24cc61..2651905 100644
          reset_value_reads = reset_value_reads + 1;
        if ((data & mask) !== (expected & mask))
          error($sformatf("read of %h with rvalid rising at %0t (core %s): %h, expected %h under mask %h",
-@@ -713,6 +763,14 @@ module nlss_tb;
+@@ -713,6 +762,14 @@ module nlss_tb;
  
      // case files
  
@@ -712,7 +711,7 @@ index c24cc61..2651905 100644
      static function automatic bit file_present(string path);
        int handle;
        handle = $fopen(path, "r");
-@@ -750,6 +808,11 @@ module nlss_tb;
+@@ -750,6 +807,11 @@ module nlss_tb;
        for (int index = 0; index < REG_WORDS; index++)
          case_regs[index] = 32'hFFF;
        $readmemh({directory, "/regs.hex"}, case_regs);
@@ -724,7 +723,7 @@ index c24cc61..2651905 100644
  
        // totals and consistency with the specification's rules
        input_total = 0;
-@@ -782,7 +845,18 @@ module nlss_tb;
+@@ -782,7 +844,18 @@ module nlss_tb;
          fatal($sformatf("case %s too large for the bench", name));
          return;
        end
@@ -744,7 +743,7 @@ index c24cc61..2651905 100644
          $readmemh({directory, "/input.hex"}, case_input, 0, input_total - 1);
          $readmemh({directory, "/output.hex"}, case_output, 0, output_total - 1);
        end
-@@ -857,7 +931,7 @@ module nlss_tb;
+@@ -857,7 +930,7 @@ module nlss_tb;
        logic [31:0] desc1;
        desc0 = pass_word(pass, 0);
        desc1 = pass_word(pass, 1);
@@ -753,7 +752,7 @@ index c24cc61..2651905 100644
                             pass});
        if (pass_word(pass, 7) != 0)
          cand_jobs.push_back('{KIND_CASE, case_cand_base[pass], int'(pass_word(pass, 7)), 1, pass});
-@@ -866,7 +940,8 @@ module nlss_tb;
+@@ -866,7 +939,8 @@ module nlss_tb;
      static function automatic void feed_case_pass(int pass);
        logic [31:0] desc0;
        desc0 = pass_word(pass, 0);
@@ -763,7 +762,7 @@ index c24cc61..2651905 100644
                              desc_width(desc0), pass});
      endfunction
  
-@@ -1248,6 +1323,7 @@ module nlss_tb;
+@@ -1248,6 +1322,7 @@ module nlss_tb;
          m_ready_percent = 100;
          cand_ready_percent = 100;
        end
@@ -771,7 +770,7 @@ index c24cc61..2651905 100644
      endtask
  
      static task automatic test_cameras();
-@@ -1255,6 +1331,7 @@ module nlss_tb;
+@@ -1255,6 +1330,7 @@ module nlss_tb;
        watchdog_cycles = 200000;
        apply_case_registers(1'b0);
        run_case_passes(0, case_pass_count - 1);
@@ -779,7 +778,7 @@ index c24cc61..2651905 100644
      endtask
  
      // register map checks ahead of the crossing run
-@@ -1596,6 +1673,7 @@ module nlss_tb;
+@@ -1596,6 +1672,7 @@ module nlss_tb;
        reg_expect(ADDRESS_STATUS, 32'h0, 32'h0001_1F03);
  
        irq_clear_meets_error();
@@ -787,7 +786,7 @@ index c24cc61..2651905 100644
      endtask
  
      // reset runs: mid-pass with six descriptors queued, in register traffic, in each cycle of a push
-@@ -1955,6 +2033,254 @@ module nlss_tb;
+@@ -1955,6 +2032,254 @@ module nlss_tb;
          error("no request was answered across a core reset");
      endtask
  
@@ -1042,7 +1041,7 @@ index c24cc61..2651905 100644
    endclass
  
    // design and stream rule checkers
-@@ -2090,7 +2416,8 @@ module nlss_tb;
+@@ -2090,7 +2415,8 @@ module nlss_tb;
          bench::error("s_axis beat taken with no beat offered by the bench");
        end else begin
          s_fire_count = s_fire_count + 1;
@@ -1052,7 +1051,7 @@ index c24cc61..2651905 100644
            first_input_cycle[feed_jobs[0].tag] = cycle;
            first_input_time[feed_jobs[0].tag] = $realtime;
          end
-@@ -2198,7 +2525,7 @@ module nlss_tb;
+@@ -2198,7 +2524,7 @@ module nlss_tb;
        aw_count = aw_count + 1;
        aw_pending = aw_pending + 1;
        last_aw_fire_time = $realtime;
@@ -1061,7 +1060,7 @@ index c24cc61..2651905 100644
      end
      if (w_fire) begin
        w_count = w_count + 1;
-@@ -2207,7 +2534,7 @@ module nlss_tb;
+@@ -2207,7 +2533,7 @@ module nlss_tb;
      if (ar_fire) begin
        ar_count = ar_count + 1;
        reads_open = reads_open + 1;
@@ -1070,7 +1069,7 @@ index c24cc61..2651905 100644
        if (rst_n === 1'b0 && reg_rst_n === 1'b1 && core_reg_edges >= 3)
          reads_in_core_reset = reads_in_core_reset + 1;
      end
-@@ -2448,8 +2775,8 @@ module nlss_tb;
+@@ -2448,8 +2774,8 @@ module nlss_tb;
        first_input_cycle[index] = 0;
        last_output_cycle[index] = 0;
        first_input_time[index] = 0.0;
@@ -1080,7 +1079,7 @@ index c24cc61..2651905 100644
        last_input_time[index] = 0.0;
        case_cand_base[index] = 0;
      end
-@@ -2479,6 +2806,7 @@ module nlss_tb;
+@@ -2479,6 +2805,7 @@ module nlss_tb;
        "reset_core": bench::test_reset(1'b1, 1'b0);
        "reset_reg": bench::test_reset(1'b0, 1'b1);
        "reset_both": bench::test_reset(1'b1, 1'b1);
