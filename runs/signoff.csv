@@ -1,5 +1,9 @@
 name,figure,value
 nlss_diffusion,bench_bypass_from_ns,129.204
+nlss_diffusion,bench_bypass_steady_first_row,10
+nlss_diffusion,bench_bypass_steady_from_ns,484.404
+nlss_diffusion,bench_bypass_steady_rows,6
+nlss_diffusion,bench_bypass_steady_to_ns,697.525
 nlss_diffusion,bench_bypass_to_ns,1026.08
 nlss_diffusion,bench_cycles,204897
 nlss_diffusion,bench_idle_from_ns,210.456
@@ -11,13 +15,13 @@ nlss_diffusion,cell_area_um2,2904.89
 nlss_diffusion,core_area_um2,12546.7
 nlss_diffusion,die_area_um2,13064.7
 nlss_diffusion,excepted_endpoints,0
-nlss_diffusion,exceptions,2
-nlss_diffusion,hold_slack_ns,0.00972
+nlss_diffusion,exceptions,1
+nlss_diffusion,hold_slack_ns,-0.019511
 nlss_diffusion,period_ns,0.8889
 nlss_diffusion,power_mw,51.348
 nlss_diffusion,setup_slack_ns,0.032012
 nlss_diffusion,synth_cells,15853
-nlss_diffusion,timed_endpoints,17510
+nlss_diffusion,timed_endpoints,21748
 nlss_diffusion,wire_length_um,111060
 nlss_top,bench_bypass_from_ns,129.204
 nlss_top,bench_bypass_to_ns,1026.08

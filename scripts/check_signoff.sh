@@ -77,10 +77,11 @@ after() {
   if passed $needs; then "$@"; else skipped $needs; fi
 }
 
-# release 1.0's levels through their streams and views, then release 1.1's ECO on the routed top
+# release 1.0's levels through their streams and views, then release 1.1's ECO on the routed top and the
+# cell models that the netlist simulations below share
 start_step layouts make final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion final-nlss_top gds-nlss_top
 wait_for layouts
-start_step eco_layout after layouts make eco-src final-nlss_top_eco gds-nlss_top_eco
+start_step eco_layout after layouts make eco-src final-nlss_top_eco gds-nlss_top_eco build/checks/cells/stamp
 wait_for eco_layout
 
 # the power runs of both tops, three netlist simulations each, side by side on one thread each; the
