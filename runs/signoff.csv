@@ -24,6 +24,10 @@ nlss_diffusion,synth_cells,15853
 nlss_diffusion,timed_endpoints,21748
 nlss_diffusion,wire_length_um,111060
 nlss_top,bench_bypass_from_ns,129.204
+nlss_top,bench_bypass_steady_first_row,10
+nlss_top,bench_bypass_steady_from_ns,484.404
+nlss_top,bench_bypass_steady_rows,6
+nlss_top,bench_bypass_steady_to_ns,697.525
 nlss_top,bench_bypass_to_ns,1026.08
 nlss_top,bench_cycles,204897
 nlss_top,bench_idle_from_ns,210.456
@@ -35,12 +39,37 @@ nlss_top,cell_area_um2,2838.23
 nlss_top,core_area_um2,78326.7
 nlss_top,die_area_um2,79599.6
 nlss_top,excepted_endpoints,104
-nlss_top,exceptions,11
-nlss_top,hold_slack_ns,0.008374
+nlss_top,exceptions,10
+nlss_top,hold_slack_ns,-0.07368
 nlss_top,max_delays_ns,12.6667
 nlss_top,period_ns,0.8889
 nlss_top,power_mw,251.183
 nlss_top,setup_slack_ns,0.054862
 nlss_top,synth_cells,12641
-nlss_top,timed_endpoints,20091
+nlss_top,timed_endpoints,24922
 nlss_top,wire_length_um,188755
+nlss_top_eco,bench_bypass_from_ns,129.204
+nlss_top_eco,bench_bypass_steady_first_row,10
+nlss_top_eco,bench_bypass_steady_from_ns,484.404
+nlss_top_eco,bench_bypass_steady_rows,6
+nlss_top_eco,bench_bypass_steady_to_ns,697.525
+nlss_top_eco,bench_bypass_to_ns,1026.08
+nlss_top_eco,bench_cycles,204897
+nlss_top_eco,bench_idle_from_ns,210.456
+nlss_top_eco,bench_idle_to_ns,17974
+nlss_top_eco,bench_pass_cycles,204897
+nlss_top_eco,bench_pass_from_ns,100.788
+nlss_top_eco,bench_pass_to_ns,182048
+nlss_top_eco,cell_area_um2,2848.96
+nlss_top_eco,core_area_um2,78326.7
+nlss_top_eco,die_area_um2,79599.6
+nlss_top_eco,excepted_endpoints,104
+nlss_top_eco,exceptions,10
+nlss_top_eco,hold_slack_ns,0.00836
+nlss_top_eco,max_delays_ns,12.6667
+nlss_top_eco,period_ns,0.8889
+nlss_top_eco,power_mw,251.2
+nlss_top_eco,setup_slack_ns,0.039635
+nlss_top_eco,synth_cells,12683
+nlss_top_eco,timed_endpoints,24965
+nlss_top_eco,wire_length_um,192255
