@@ -321,6 +321,73 @@ files made the run.
      - equal to rel3
      - `Bypass power at steady state`_
 
+   * - eco0
+     - 1bfca07
+     - ``nlss_top_eco``
+     - the ECO's first cut, sign-off checks of logic, timing and the frozen table alone
+     - +31.0
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 235 cells added, 127 removed, 637 nets routed again
+     - `Release 1.1: the ECO on the routed top`_
+   * - eco1
+     - 1bfca07
+     - ``nlss_top_eco``
+     - whole sign-off run of the smaller change, before the ``scan_en`` stage and the bench of 1.1: 30 checks passed, record without a row
+     - +39.6
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 159 cells added, 84 removed, 442 nets routed again
+     - `Release 1.1: the ECO on the routed top`_
+   * - eco2
+     - b612e5e
+     - ``nlss_top_eco``
+     - the ``scan_en`` stage, sign-off checks of timing, electrical and the frozen table alone
+     - +39.6
+     - 0
+     - +8.4 (shift +10.5 at SS)
+     - none
+     - 0
+     - 183 cells added, 84 removed, 472 nets routed again
+     - `Release 1.1: the ECO on the routed top`_
+   * - rec2
+     - b612e5e, f79723b
+     - all three
+     - whole sign-off runs with ``--record``, where ``scan_en`` is timed in shift: partition and top OPEN on ``scan_en``, release 1.1's top OPEN on the partition's level
+     - +32.0, +54.9, +39.6
+     - 0
+     - -19.5, -73.7 in shift at SS; +10.5 in shift for release 1.1
+     - none
+     - 0
+     - equal to eco2 and rel3
+     - `Release 1.1: the ECO on the routed top`_
+   * - rel4
+     - 88c7950
+     - all three
+     - ``make signoff`` from a clean checkout, release 1.0 and then the ECO
+     - +32.0, +54.9, +39.6
+     - 0
+     - as rec2
+     - none
+     - 0
+     - equal to rec2
+     - release notes of 1.1
+   * - rel11
+     - 88c7950
+     - ``nlss_top_eco``
+     - whole sign-off run with ``--release``: 31 checks passed, levels failed on the partition's open items
+     - +39.6
+     - 0
+     - +8.4
+     - none
+     - 0
+     - equal to rec2
+     - release notes of 1.1
+
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
 .. include:: nlss_top_first_placement.rst
@@ -332,3 +399,4 @@ files made the run.
 .. include:: hold_at_cause.rst
 .. include:: scan_enable_shift.rst
 .. include:: bypass_steady_power.rst
+.. include:: nlss_top_eco.rst
