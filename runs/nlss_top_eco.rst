@@ -92,5 +92,40 @@ The first whole run of the ECO's configuration (eco1, ``make
 signoff-nlss_top_eco`` at 1bfca07 with the make target that a4ca35b commits,
 before the second stage and the bench of 1.1) passed 30 checks and failed
 only the record, which had no row for ``nlss_top_eco`` yet. It peaked at 5.8
-GB and took 27 minutes, of which DRC ran 26. The figures before and after the ECO, from the final run, are in
-the table of the release notes (section "Release 1.1").
+GB and took 27 minutes, of which DRC ran 26. Run rel4 (``make signoff`` from a clean checkout at 88c7950) gave both tops
+side by side, with the same partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, rel4
+     - release 1.0's top
+     - release 1.1's top
+   * - setup at SS, hold at FF
+     - +54.9 ps, +8.4 ps
+     - +39.6 ps, +8.4 ps
+   * - shift hold at SS
+     - -73.7 ps from ``scan_en`` (pending)
+     - +10.5 ps
+   * - flat setup at SS, hold at FF
+     - +31.82 ps, +5.51 ps
+     - +31.82 ps, +5.52 ps
+   * - flat shift hold at SS, FF
+     - -78.12 ps (pending)
+     - +6.96 ps, +2.90 ps
+   * - full-load power, idle share, bypass share
+     - 155.91 mW, 3.00%, 46.4%
+     - 155.92 mW, 3.01%, 46.4%
+   * - combined drop at 1.25 times the heaviest load
+     - 2.42%
+     - 2.42%
+   * - cells added, removed, moved, nets routed again
+     -
+     - 183, 84, 0, 472
+
+The top's setup falls by 15.3 ps, on a path from
+``u_sequencer.load_percentile[0]`` into the balance. Run rel11, the ECO's
+configuration with the release bars at the same commit, passed 31 checks and
+failed the check of levels, since the partition's run reads OPEN on its
+``scan_en`` items. Left unchecked: the review's case E1 (a register-port reset
+while descriptors are queued) has no bench test.

@@ -9,25 +9,28 @@ diffusion partition, `nlss_diffusion`, hardened once and placed four times.
 
 ![routed top](doc/images/nlss_top_routed.png)
 
-Release 1.0 is signed off at the requirements' targets. `make signoff` from
-a clean checkout at commit 10e234d (run rel3, 131 minutes) took both levels
-from the committed files to GDS, gave SIGNOFF PASS in the whole sign-off run
-of the partition and of the top with the release bars (`--release`), and
-passed every own check that the sign-off command does not make: flat timing
-and skew across both levels, scan shift through the routed netlists, the
-threshold mix, the power rules, the combined IR drop, the hand-off views and
-the report generators. The release notes (`doc/release_notes.rst`) list
-what is handed over, the known limits and the watch points.
+Release 1.1 is release 1.0 with the register `PERCENTILE`, which sets the
+percentile of the contrast factor, made as a functional ECO on the routed
+top of release 1.0 (`nlss_top_eco`, 183 cells added, 84 removed, none moved).
+The partition is release 1.0's. The release notes of 1.1
+(`doc/release_notes_1_1.rst`) and 1.0 (`doc/release_notes.rst`) list what is
+handed over and the known limits.
 
-Later commits change documents, the shift constraints and the power check's
-bypass run. Since commit e185b1f the shift constraints time `scan_en`, which
-the layout flow never saw. Its hold misses in shift at both levels and in the
-flat timing, and its port without a buffer at both levels (run se1), stand in
-`signoff/pending` until the layouts are repaired, so neither level signs off
-on the current constraints.
+Release 1.1 is not signed off. Since this release the shift constraints time
+`scan_en`, and the partition of release 1.0 has neither a port buffer on it
+nor hold on one of its branches (run se1). Those two items stand in
+`signoff/pending`, so the partition's whole run reads SIGNOFF OPEN, and so do
+both tops, whose check of levels reads the partition's run. Release 1.1's top
+has its own `scan_en` port buffer and hold buffers from the ECO and passes
+every other check. `make signoff` from a clean checkout at commit 88c7950
+(run rel4) built release 1.0 and then the ECO, gave SIGNOFF OPEN at all three
+levels with every failure on the pending list, and passed every own check but
+release 1.0's flat shift timing, which is pending on the same paths.
+Release 1.0's databases and its timing, drop and area figures are unchanged.
 
-The RTL is frozen at commit 46c8afd. The outlines are frozen in the flow and
-stand as goals in the specification's limits:
+The RTL of release 1.0 is frozen at commit 46c8afd; release 1.1's changes to
+the RTL, the bench and the model are the patch `eco/percentile.patch`, which
+the build applies to a copy. The outlines are frozen in the flow:
 
 | level | die (um) | die area (um2) | core (um) |
 |---|---|---|---|
@@ -38,53 +41,50 @@ stand as goals in the specification's limits:
 
 Each row names the run that gave its figure; runs are listed with their
 commits in `runs/runs.rst`. Sign-off figures are setup at SS and hold at FF
-on extracted wires.
+on extracted wires. Where two figures stand, the first is release 1.0's top
+and the second release 1.1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | rel3 |
-| clock, partition | 888.9 ps | setup +32.0 ps, hold +9.7 ps, TNS 0 | rel3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | rel3 |
-| clock, top | 888.9 ps | setup +54.9 ps, hold +8.4 ps, every mode and corner | rel3 |
-| clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.51 ps at FF, both modes | rel3 (`check-flat`) |
-| `scan_en` in shift | setup and hold at every corner | setup +4,245.5 ps flat at SS, hold -19.5 ps partition, -73.7 ps top and -78.1 ps flat at SS (pending) | se1 |
-| skew in the core domain | 100 ps | flat 27.7 ps at SS between related registers (36.2 ps over all); partition 21.6 ps, top 28.9 ps by level | rel3 |
-| partition insertion delay | about 150 ps | 147.4 ps at SS | rel3 |
-| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel3 (bench `workload`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: `scan_en` port buffer and shift hold | rel4 |
+| top sign-off | SIGNOFF PASS | 1.0: SIGNOFF OPEN, 28 passed; 1.1: SIGNOFF OPEN, 31 passed, open: the partition's level | rel4 |
+| release bars, 1.1 | SIGNOFF PASS | SIGNOFF FAIL, 31 checks passed, levels failed | rel11 |
+| clock, partition | 888.9 ps | setup +32.0 ps, hold +9.7 ps | rel4 |
+| clock, top | 888.9 ps | setup +54.9 / +39.6 ps, hold +8.4 / +8.4 ps | rel4 |
+| clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.51 / +5.52 ps at FF | rel4 (`check-flat`) |
+| `scan_en` in shift | setup and hold at every corner | hold -19.5 ps partition (pending), top -73.7 / +10.5 ps, flat -78.12 / +6.96 ps at SS | rel4 |
+| ECO goals | 250 added, 140 removed, 0 moved or resized, 600 nets | 183, 84, 0, 0, 472 | rel4 |
+| skew in the core domain | 100 ps | flat 27.7 / 27.8 ps at SS between related registers; partition 21.6 ps, top 28.9 / 34.1 ps by level | rel4 |
+| partition insertion delay | about 150 ps | 147.4 ps at SS | rel4 |
+| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel4 (bench `workload`) |
 | partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
-| starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` at 10e234d (`check-floorplan`) |
-| channels | at most 12 um | 10.26 um | `make ci` at 10e234d (`check-floorplan`) |
-| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (1.94% at the measured load, u_diffusion2 on VDD), 2.69% of the slow corner's 0.63 V; partition 0.26% and top 1.74% in each level's sign-off | rel3 (`check-ir`, sign-off) |
-| idle power | at most 15% of full-load cell power | 3.00% (1.69 of 56.36 mW) | rel3 (`check-power`) |
-| bypass power | at most 60% of full load | 46.4% (72.28 of 155.91 mW), steady window of 375 full-width rows of a 512x384 frame | pw1 (`check-power`) |
-| idle macros | none enabled in idle and bypass runs | none of 30 (idle), none of the 16 of the idle units (bypass) | rel3 |
-| gated flops | at least 95% | partition 100.0% (4,017 of 4,018), top 98.2%, flat 99.6% from the two counts | `make ci` at 10e234d (`check-floorplan`) |
-| SLVT share | at most 35% | partition 12.0%, top 5.3% | rel3 (`check-vt`) |
-| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,568 flops, 4 of 1,004 to 1,005 in the partition | rel3 (`check-scan-*`) |
-| coverage | 90% of lines and branches | top 100% and 99.75% (the reset synchronizer's test bypass is the one branch left), partition 100% and 100% | rel3 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 and 15, partition 26 and 17 | rel3, as at 1b3bd5a |
-| cells | about 25,000 a partition, 17,000 top | 17,429 and 15,720 in the routed netlists | rel3 (`check-vt`) |
-| port budgets | 400 / 350 / 900 ps | met in both levels' sign-off | rel3 |
+| starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` (`check-floorplan`) |
+| channels | at most 12 um | 10.26 um | rel4 (`check-floorplan`) |
+| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% / 2.42% at 1.25 x (u_diffusion2 on VDD); partition 0.26%, top 1.74% / 1.75% in sign-off | rel4 (`check-ir`, sign-off) |
+| idle power | at most 15% of full-load cell power | 3.00% / 3.01% | rel4 (`check-power`) |
+| bypass power | at most 60% of full load | 46.4% / 46.4% (72.28 / 72.30 mW), steady window of 375 full-width rows of a 512x384 frame | rel4 (`check-power`) |
+| gated flops | at least 95% | partition 100.0%, top 98.2% | `make ci`, rel4 (`check-floorplan`) |
+| SLVT share | at most 35% | partition 12.0%, top 5.3% / 5.3% | rel4 (`check-vt`) |
+| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,568 / 2,572 flops, 4 of 1,004 to 1,005 in the partition | rel4 (`check-scan-*`) |
+| coverage | 90% of lines and branches | 1.1: 100% and 99.76%; partition 100% and 100% | rel4 |
+| mutants | 26 of 30, and 14 of 20 in control logic | tops 29 and 15, partition 26 and 17 | rel4 |
+| cells | about 25,000 a partition, 17,000 top | 17,429 and 15,720 / 15,819 in the routed netlists | rel4 (`check-vt`) |
+| port budgets | 400 / 350 / 900 ps | met in every level's sign-off | rel4 |
 
 The partition came out at about 17,400 cells against the planned 25,000,
 and the top at about 15,700 against 17,000, with every unit at full size and
-one pixel per cycle. The specification records the sizes; nothing was padded
-or cut. Hold buffers are 481 of the top's cells and 522 of the partition's,
-after the hold repair was moved to the extracted wires (run record "Hold
-repair at its causes").
-
-The power figures are estimates at the typical corner from the bench's own
-activity on the final netlists, with the macros' power as the specification
-states it. The combined IR check draws each macro at the specification's
-figure in place of its model's power, and each partition instance in the top
-at the load of the heaviest one. Step results and figures of rel3 are in
-`runs/excerpts/make_signoff_rel3.txt`.
+one pixel per cycle; nothing was padded or cut. The power figures are
+estimates at the typical corner from the bench's own activity on the final
+netlists, with the macros' power as the specification states it. Step
+results of rel4 are in `runs/excerpts/make_signoff_rel4.txt`.
 
 ## Mutant survivors
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level (runs/excerpts/mutants_1b3bd5a.txt). These survive, and no input within
-the specification shows them at a port:
+the specification shows them at a port. Release 1.1's top draws the same
+mutants, none of them in its changed lines, and the same ones survive
+(runs/excerpts/mutants_1_1.txt):
 
 | level | survivor | reason |
 |---|---|---|
@@ -100,17 +100,16 @@ the specification shows them at a port:
 
 ## Status
 
-Closed: specification, interface and integration notes, design review, the
-reference model and its cases, the RTL (frozen), the testbench (twelve runs,
-all passing, mutants and coverage above their bars), constraints for both
-modes, both levels routed to GDS with a whole sign-off run each, the ECO
-stage on the routed top, flat timing and skew, the power, IR, scan,
-threshold, clock-gating, four-state and floorplan checks, the hold repair by
-class, the hand-off views and reports, and release 1.0. Open: the hold
-misses of `scan_en` in the shift mode and its unbuffered port (run se1,
-`signoff/pending`).
-The release notes list the known limits and the watch points (sections
-"Known limits" and "Watch points").
+Closed: the specification, interface and integration notes, design review,
+model, RTL, testbench and layouts of release 1.0; release 1.1's register, its
+specification and interface rows, model, bench cases, review, ECO stages and
+sign-off configuration, its own checks and hand-off views; the bypass power
+on a steady window; `scan_en` timed in the shift mode; `make signoff` with
+both tops, steps side by side. Open: the partition's `scan_en` port buffer
+and shift hold, and through them the check of levels of both tops and
+release 1.0's own `scan_en` items (`signoff/pending`), which need an ECO on
+the partition that release 1.1 does not make; the review's case E1 has no
+bench test.
 
 ## Use
 
@@ -118,26 +117,30 @@ The landing gate, which `.ci/run` calls:
 
     make ci
 
-It checks the model's cases, runs sign-off's function checks and coverage on
-the RTL, places both levels, proves the placed partition equal to its RTL,
-runs the floorplan, scan, threshold, four-state and clock-gating checks and
-sign-off's early runs, and ends with a count of passed and failed checks. `make all`
+It checks the model's cases of both releases, runs sign-off's function
+checks and coverage on the RTL and on release 1.1's copy, places both levels,
+proves the placed partition equal to its RTL, runs the floorplan, scan,
+threshold, four-state and clock-gating checks, makes release 1.1's ECO and
+runs sign-off's early checks on each layout, and ends with a count of passed
+and failed checks. `make all`
 builds every level through placement.
 
-The whole sign-off, outside the landing gate (about two hours and most of
-the machine's memory):
+The whole sign-off, outside the landing gate (96 minutes in run rel4, up to
+15 threads at once):
 
     make signoff
 
-It takes both levels from the committed files through routing, the ECO and
-the streams, runs the whole sign-off of the partition and then of the top,
-runs the own checks on the final layouts (`check-flat`, `check-scan-*`,
-`check-vt`, `check-power`, `check-ir`) and writes the hand-off views to
-`build/handoff`. It passes only if both whole runs end in SIGNOFF PASS and
-every own check passes.
+It takes both levels of release 1.0 from the committed files through routing
+and the streams, makes release 1.1's ECO on the routed top, runs the whole
+sign-off of the partition and then of both tops side by side, runs the own
+checks on both tops' final layouts (`check-flat`, `check-scan-*`,
+`check-vt`, `check-power`, `check-ir` and their `-eco` twins) and writes the
+hand-off views to `build/handoff`. It passes only if every whole run ends in
+SIGNOFF PASS and every own check passes; a run whose failures all stand on
+the pending list is reported as OPEN.
 
-The hand-off views of both levels, from the final layouts (about four
-minutes):
+The hand-off views of the partition and both tops, from the final layouts
+(about six minutes):
 
     make handoff
 
@@ -175,6 +178,7 @@ simulation and equivalence tools and their versions are in `tools/README.rst`.
 | `tests/` | the model's cases and the own checks' benches |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout flow: shared stages and each level's setup and floorplan |
+| `eco/` | release 1.1's change: the patch and the registers that the ECO rebuilds |
 | `tools/` | tool commands, synthesis script, versions |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | own checks and pictures |
