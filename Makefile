@@ -197,6 +197,7 @@ $(TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(BUILD)/nlss_top_eco
+ECO_PART := $(BUILD)/nlss_diffusion_eco
 ECO_PATCH := eco/percentile.patch
 ECO_REGISTERS := eco/percentile.registers
 ECO_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v model/*.py model/*.rst) designs/nlss_top.json)
@@ -249,18 +250,72 @@ $(ECO_TOP)/2_scan_enable.odb $(ECO_TOP)/2_scan_enable.def &: $(top_backend_input
 	@$(top_fast_libs) $(call timed,$(eco_stage_env) SDC=constraints/nlss_top.shift.sdc STAGE_IN=$(ECO_TOP)/1_eco.odb \
 	  STAGE_OUT=$(ECO_TOP)/2_scan_enable $(call layout,flow/lib/eco_scan_enable.tcl,$(ECO_TOP)/logs/2_scan_enable.log) \
 	  > /dev/null,2_scan_enable,nlss_top_eco)
+# release 1.2: release 1.1's new clock gate beside the buffer of its tree leaf, at its neighbours' size, and its
+# registers beside it; release 1.1's layout ends at 2_scan_enable
+ECO_GATES := u_regs.u_percentile_gate.u_icg
+ECO_GATE_MASTER := ICGx2_ASAP7_75t_R
+$(ECO_TOP)/3_gate.odb $(ECO_TOP)/3_gate.def &: THREADS := $(ROUTE_THREADS)
+$(ECO_TOP)/3_gate.odb $(ECO_TOP)/3_gate.def &: $(top_backend_inputs) \
+    $(call hash,flow/lib/eco_gate_place.tcl $(ECO_TOP)/2_scan_enable.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/2_scan_enable.odb STAGE_OUT=$(ECO_TOP)/3_gate \
+	  ECO_GATES="$(ECO_GATES)" ECO_GATE_MASTER=$(ECO_GATE_MASTER) \
+	  $(call layout,flow/lib/eco_gate_place.tcl,$(ECO_TOP)/logs/3_gate.log) > /dev/null,3_gate,nlss_top_eco)
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.lef $(ECO_TOP)/final.spef &: \
-    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_TOP)/2_scan_enable.odb)
-	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/2_scan_enable.odb STAGE_OUT=$(ECO_TOP)/final \
+    $(top_backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_TOP)/3_gate.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) STAGE_IN=$(ECO_TOP)/3_gate.odb STAGE_OUT=$(ECO_TOP)/final \
 	  $(call layout,flow/lib/finish.tcl,$(ECO_TOP)/logs/final.log) > /dev/null,final,nlss_top_eco)
 
-# the stream as the top's, with the same partition layout
-$(ECO_TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py $(ECO_TOP)/final.def $(PARTITION)/final.gds)
+# the stream as the top's, with release 1.2's partition
+$(ECO_TOP)/final.gds: $(call hash,flow/lib/stream_gds.py flow/nlss_top/merge_gds.py $(ECO_TOP)/final.def $(ECO_PART)/final.gds \
+    $(ECO_TOP)/nlss_diffusion.lef)
 	@$(call timed,DEF=$(ECO_TOP)/final.def GDS_OUT=$(ECO_TOP)/cells.gds TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
-	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" CELL_GDS="$(KIT_GDS)" \
+	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(ECO_TOP)/nlss_diffusion.lef" CELL_GDS="$(KIT_GDS)" \
 	  EMPTY_CELLS="$(MACROS_nlss_top) $(BLACKBOXES_nlss_top)" $(PYTHON) flow/lib/stream_gds.py > $(ECO_TOP)/logs/stream.log 2>&1 \
-	  && GDS_IN=$(ECO_TOP)/cells.gds GDS_OUT=$@ BLOCK_GDS="$(PARTITION)/final.gds" \
+	  && GDS_IN=$(ECO_TOP)/cells.gds GDS_OUT=$@ BLOCK_GDS="$(ECO_PART)/final.gds" \
 	  $(PYTHON) flow/nlss_top/merge_gds.py >> $(ECO_TOP)/logs/stream.log 2>&1,stream,nlss_top_eco)
+
+# release 1.2: release 1.0's routed partition with a port buffer on scan_en and hold repaired in the shift mode on
+# the enable's tree alone, by the top's stage with the partition's settings, then finished as 1.0's. Release 1.1's
+# top, unchanged, takes its stream, abstract and timing views
+.PHONY: eco-nlss_diffusion_eco final-nlss_diffusion_eco gds-nlss_diffusion_eco views-final-nlss_diffusion_eco
+eco-nlss_diffusion_eco: $(ECO_PART)/1_scan_enable.odb
+final-nlss_diffusion_eco: $(ECO_PART)/final.odb
+gds-nlss_diffusion_eco: $(ECO_PART)/final.gds
+views-final-nlss_diffusion_eco: $(ECO_TOP)/nlss_diffusion.lef $(foreach corner,$(CORNERS),$(ECO_PART)/final_$(corner).lib)
+part_eco_env = DESIGN=nlss_diffusion FLOW_DIR=flow REPORTS=$(ECO_PART)/reports \
+  MACRO_LIBS="$(call macro_libs,nlss_diffusion)" MACRO_LEFS="$(call macro_lefs,nlss_diffusion)"
+$(ECO_PART)/1_scan_enable.odb $(ECO_PART)/1_scan_enable.def &: THREADS := $(ROUTE_THREADS)
+$(ECO_PART)/1_scan_enable.odb $(ECO_PART)/1_scan_enable.def &: $(backend_inputs) \
+    $(call hash,flow/lib/eco_scan_enable.tcl constraints/nlss_diffusion.shift.sdc $(PARTITION)/final.odb)
+	@mkdir -p $(ECO_PART)/logs $(ECO_PART)/reports
+	@$(call timed,$(part_eco_env) SDC=constraints/nlss_diffusion.shift.sdc STAGE_IN=$(PARTITION)/final.odb \
+	  STAGE_OUT=$(ECO_PART)/1_scan_enable $(call layout,flow/lib/eco_scan_enable.tcl,$(ECO_PART)/logs/1_scan_enable.log) \
+	  > /dev/null,1_scan_enable,nlss_diffusion_eco)
+$(ECO_PART)/final.odb $(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.lef $(ECO_PART)/final.spef &: \
+    $(backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_PART)/1_scan_enable.odb)
+	@$(call timed,$(part_eco_env) SDC=constraints/nlss_diffusion.func.sdc STAGE_IN=$(ECO_PART)/1_scan_enable.odb \
+	  STAGE_OUT=$(ECO_PART)/final $(call layout,flow/lib/finish.tcl,$(ECO_PART)/logs/final.log) > /dev/null,final,nlss_diffusion_eco)
+$(ECO_PART)/final.gds: $(call hash,flow/lib/stream_gds.py $(ECO_PART)/final.def)
+	@$(call timed,DEF=$(ECO_PART)/final.def GDS_OUT=$@ TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
+	  LEFS="$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" CELL_GDS="$(KIT_GDS)" EMPTY_CELLS="$(MACROS_nlss_diffusion)" \
+	  $(PYTHON) flow/lib/stream_gds.py > $(ECO_PART)/logs/stream.log 2>&1,stream,nlss_diffusion_eco)
+define eco_part_view_rules
+$(ECO_PART)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(ECO_PART)/final.odb \
+    $(ECO_PART)/final.spef $(PARTITION)/model.sdc tools/tools.mk)
+	@$$(call timed,DESIGN=nlss_diffusion CORNER=$(1) FLOW_DIR=flow SDC=$(PARTITION)/model.sdc STAGE_IN=$(ECO_PART)/final.odb \
+	  SPEF=$(ECO_PART)/final.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_diffusion)" \
+	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
+	  $$(call layout,flow/lib/block_model.tcl,$(ECO_PART)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),nlss_diffusion_eco)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_part_view_rules,$(corner))))
+
+# the ECO partition's abstract for release 1.2's top, made as 1.0's
+$(ECO_TOP)/nlss_diffusion.lef: $(call hash,flow/nlss_top/abstract.tcl flow/nlss_top/abstract_pins.py $(LAYOUT_HOOKS) \
+    $(ECO_PART)/final.odb tools/tools.mk)
+	@mkdir -p $(ECO_TOP)/logs
+	@STAGE_IN=$(ECO_PART)/final.odb LEF_OUT=$(ECO_TOP)/nlss_diffusion.written.lef \
+	  $(call layout,flow/nlss_top/abstract.tcl,$(ECO_TOP)/logs/abstract.log) > /dev/null
+	@$(PYTHON) flow/nlss_top/abstract_pins.py $(ECO_TOP)/nlss_diffusion.written.lef $@ >> $(ECO_TOP)/logs/abstract.log
 
 # the top's check of levels reads the partition's whole run on the same layout, so that run comes first;
 # a run that does not pass still leaves its report for the top to judge
@@ -275,10 +330,15 @@ signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion s
     $(BUILD)/signoff/nlss_diffusion/report.json
 	signoff run signoff/nlss_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# the whole sign-off of release 1.1's top, as the top's, against the same partition
-.PHONY: signoff-nlss_top_eco
-signoff-nlss_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
-    $(BUILD)/signoff/nlss_diffusion/report.json $(ECO)/nlss_top.json
+# the whole sign-off of release 1.2's partition, and of its top, which reads the partition's run as the top's does
+.PHONY: signoff-nlss_diffusion_eco signoff-nlss_top_eco
+signoff-nlss_diffusion_eco: $(ECO_PART)/final.def $(ECO_PART)/final.gds views-final-nlss_diffusion_eco
+	signoff run signoff/nlss_diffusion_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+$(BUILD)/signoff/nlss_diffusion_eco/report.json: $(ECO_PART)/final.def $(ECO_PART)/final.gds \
+    $(foreach corner,$(CORNERS),$(ECO_PART)/final_$(corner).lib)
+	signoff run signoff/nlss_diffusion_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || test -f $@
+signoff-nlss_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds views-final-nlss_diffusion_eco signoff/nlss_top.bumps.toml \
+    $(BUILD)/signoff/nlss_diffusion_eco/report.json $(ECO)/nlss_top.json
 	signoff run signoff/nlss_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # feed points of the top's grid at the bump array, for the sign-off configuration
@@ -336,14 +396,16 @@ check-gating-nlss_top: $(BUILD)/nlss_top/1_synth.v $(BUILD)/nlss_diffusion/6_pla
 	  $(call openroad_batch,scripts/check_floorplan.tcl)
 
 # sign-off's early checks: constraints and taps on each placed level, the top with the routed partition's views
-.PHONY: early early-nlss_diffusion early-nlss_top early-nlss_top_eco
+.PHONY: early early-nlss_diffusion early-nlss_top early-nlss_top_eco early-nlss_diffusion_eco
 early: early-nlss_diffusion early-nlss_top
 early-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.def
 	signoff run signoff/nlss_diffusion.toml --early $<
 early-nlss_top: $(BUILD)/nlss_top/6_place.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml
 	signoff run signoff/nlss_top.toml --early $<
-early-nlss_top_eco: $(ECO_TOP)/final.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml $(ECO)/nlss_top.json
+early-nlss_top_eco: $(ECO_TOP)/final.def views-final-nlss_diffusion_eco signoff/nlss_top.bumps.toml $(ECO)/nlss_top.json
 	signoff run signoff/nlss_top_eco.toml --early $<
+early-nlss_diffusion_eco: $(ECO_PART)/final.def
+	signoff run signoff/nlss_diffusion_eco.toml --early $<
 
 # pictures of the placed levels, in eight colors to keep the files small
 images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png \
@@ -576,8 +638,9 @@ signoff:
 # back by the tool that uses it, and a manifest with the commit, the checks and the checksums
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
-HANDOFF_LEVELS := nlss_diffusion nlss_top nlss_top_eco
+HANDOFF_LEVELS := nlss_diffusion nlss_top nlss_diffusion_eco nlss_top_eco
 MODULE_nlss_diffusion := nlss_diffusion
+MODULE_nlss_diffusion_eco := nlss_diffusion
 MODULE_nlss_top := nlss_top
 MODULE_nlss_top_eco := nlss_top
 MODES := func shift
@@ -585,18 +648,32 @@ EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ABSTRACT_nlss_diffusion := $(TOP)/nlss_diffusion.lef
 ABSTRACT_nlss_top := $(TOP)/final.lef
 ABSTRACT_nlss_top_eco := $(ECO_TOP)/final.lef
+ABSTRACT_nlss_diffusion_eco := $(ECO_TOP)/nlss_diffusion.lef
 LAYOUT_LEFS_nlss_diffusion = $(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)
 LAYOUT_LEFS_nlss_top = $(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)
-LAYOUT_LEFS_nlss_top_eco = $(LAYOUT_LEFS_nlss_top)
+LAYOUT_LEFS_nlss_diffusion_eco = $(LAYOUT_LEFS_nlss_diffusion)
+LAYOUT_LEFS_nlss_top_eco = $(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top_eco)
 TOP_METAL_nlss_diffusion := 6
 TOP_METAL_nlss_top := 9
 TOP_METAL_nlss_top_eco := 9
+TOP_METAL_nlss_diffusion_eco := 6
 SCAN_HANDOFF_nlss_diffusion := $(PARTITION)/handoff.v
 SCAN_HANDOFF_nlss_top := $(TOP)/handoff.v $(PARTITION)/handoff.v
-SCAN_HANDOFF_nlss_top_eco := $(ECO_TOP)/handoff.v $(PARTITION)/handoff.v
+SCAN_HANDOFF_nlss_top_eco := $(ECO_TOP)/handoff.v $(ECO_PART)/handoff.v
+SCAN_HANDOFF_nlss_diffusion_eco := $(ECO_PART)/handoff.v
+SCAN_CHAINS_nlss_diffusion_eco := $(SCAN_CHAINS_nlss_diffusion)
+MACROS_nlss_diffusion_eco := $(MACROS_nlss_diffusion)
 SCAN_CHAINS_nlss_top_eco := $(SCAN_CHAINS_nlss_top)
 MACROS_nlss_top_eco := $(MACROS_nlss_top)
-BLOCK_LEFS_nlss_top_eco := $(BLOCK_LEFS_nlss_top)
+BLOCK_LEFS_nlss_top_eco := $(ECO_TOP)/nlss_diffusion.lef
+
+# the partition's folder under each top: release 1.2's top takes the ECO partition
+PARTITION_OF_nlss_top := $(PARTITION)
+PARTITION_OF_nlss_top_eco := $(ECO_PART)
+PARTITION_OF_$(TOP) := $(PARTITION)
+PARTITION_OF_$(ECO_TOP) := $(ECO_PART)
+HANDOFF_PARTITION_OF_nlss_top := nlss_diffusion
+HANDOFF_PARTITION_OF_nlss_top_eco := nlss_diffusion_eco
 
 # each level's netlist without the cells that have no signal pin (fill, decap, taps), its wires extracted
 # from the final layout as sign-off extracts them, and its scan chains in order
@@ -618,10 +695,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 # the constraints of each mode with the register that the port budgets count from named, which the helper
 # that the committed constraints source finds in the layout
 corner_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
-  $(if $(filter nlss_top,$(MODULE_$(1))),$(PARTITION)/final_$(2).lib)
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(PARTITION_OF_$(1))/final_$(2).lib)
 define handoff_constraints_rules
 $(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl constraints/$(MODULE_$(1)).$(2).sdc $(BUILD)/$(1)/final.odb \
-    $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(MODULE_$(1))),$(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)) \
+    $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(MODULE_$(1))),$(foreach corner,$(CORNERS),$(PARTITION_OF_$(1))/final_$(corner).lib)) \
     tools/tools.mk)
 	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=constraints/$(MODULE_$(1)).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
 	  SLOW_LIBS="$$(call corner_libs,$(1),slow)" TYPICAL_LIBS="$$(call corner_libs,$(1),typical)" \
@@ -636,9 +713,9 @@ $(TOP)/model.sdc: $(call hash,constraints/nlss_top.func.sdc)
 	grep -v set_driving_cell constraints/nlss_top.func.sdc > $@
 define top_view_rules
 $(2)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(2)/final.odb $(2)/handoff.spef \
-    $(TOP)/model.sdc $(PARTITION)/final_$(1).lib tools/tools.mk)
+    $(TOP)/model.sdc $(PARTITION_OF_$(2))/final_$(1).lib tools/tools.mk)
 	@$$(call timed,DESIGN=nlss_top CORNER=$(1) FLOW_DIR=flow SDC=$(TOP)/model.sdc STAGE_IN=$(2)/final.odb \
-	  SPEF=$(2)/handoff.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_top) $(PARTITION)/final_$(1).lib" \
+	  SPEF=$(2)/handoff.spef MODEL_OUT=$$@ MACRO_LIBS="$$(call macro_libs,nlss_top) $(PARTITION_OF_$(2))/final_$(1).lib" \
 	  STDCELL_LIBS="$$(subst _SS_,_$(corner_code_$(1))_,$$(STDCELL_LIBS))" \
 	  $$(call layout,flow/lib/block_model.tcl,$(2)/logs/final_model_$(1).log) > /dev/null,final_model_$(1),$(notdir $(2)))
 endef
@@ -665,7 +742,7 @@ handoff_result = mkdir -p $(HANDOFF_CHECKS); ( $(call timed,$(call verdict,$(1),
 # SETTINGS). A view has none of the registers that the hand-off constraints name, so it takes the committed
 # ones, whose port delays then count from the clock's arrival at the view's clock pin.
 handoff_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
-  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(2).lib)
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/$(HANDOFF_PARTITION_OF_$(1))/nlss_diffusion_$(2).lib)
 handoff_file = $(HANDOFF)/$(1)/$(MODULE_$(1))$(2)
 handoff_sdc = $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.$(3).sdc),constraints/$(MODULE_$(1)).$(3).sdc)
 handoff_timing = LEVEL=$(MODULE_$(1)) LABEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(corner_code_$(4)) \
@@ -674,7 +751,7 @@ handoff_timing = LEVEL=$(MODULE_$(1)) LABEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(co
   $(5) $(call sta_batch,scripts/handoff_timing.tcl)
 handoff_timing_inputs = $(call handoff_file,$(1),.v) $(call handoff_sdc,$(1),$(2),$(3)) \
   $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.spef),$(call handoff_file,$(1),_$(4).lib)) \
-  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/nlss_diffusion/nlss_diffusion_$(4).lib)
+  $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/$(HANDOFF_PARTITION_OF_$(1))/nlss_diffusion_$(4).lib)
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
   $(level)+netlist+$(mode)+$(corner)) $(level)+view+func+$(corner)))
 
@@ -766,7 +843,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 FLAT := $(BUILD)/flat
 FLAT_RUNS ?= $(BUILD)/signoff
 FLAT_TOP_RUN ?= nlss_top
-FLAT_NETLISTS = $(FLAT_RUNS)/$(FLAT_TOP_RUN)/layout/final.v $(FLAT_RUNS)/nlss_diffusion/layout/final.v
+FLAT_PARTITION_RUN ?= nlss_diffusion
+FLAT_NETLISTS = $(FLAT_RUNS)/$(FLAT_TOP_RUN)/layout/final.v $(FLAT_RUNS)/$(FLAT_PARTITION_RUN)/layout/final.v
 flat_spef = $(FLAT_RUNS)/$(1)/parasitics/$(corner_code_$(2)).spef
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -775,7 +853,7 @@ flat_inputs = $(FLAT_NETLISTS) scripts/flat_timing.tcl
 flat_env = CHECK=$(1) MODE=$(2) CORNER=$(corner_code_$(3)) CLOCK=clk SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   LIBS="$(subst _SS_,_$(corner_code_$(3))_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)" \
   NETLISTS="$(FLAT_NETLISTS)" TOP=nlss_top PARTITION=nlss_diffusion SPEF_TOP=$(call flat_spef,$(FLAT_TOP_RUN),$(3)) \
-  SPEF_PARTITION=$(call flat_spef,nlss_diffusion,$(3)) SDC=constraints/nlss_top.$(2).sdc
+  SPEF_PARTITION=$(call flat_spef,$(FLAT_PARTITION_RUN),$(3)) SDC=constraints/nlss_top.$(2).sdc
 
 # one session: $(call flat_run,CHECK,MODE,CORNER,NAME,INPUTS), where INPUTS replaces any of the inputs above
 flat_run = $(call flat_env,$(1),$(2),$(3)) $(5) $(call layout,scripts/flat_timing.tcl,$(FLAT)/logs/$(4).log)
@@ -826,6 +904,7 @@ check-flat-bad: $(flat_inputs) $(FLAT_FIXTURES)
 IR := $(BUILD)/ir
 IR_TOP ?= $(BUILD)/nlss_top
 IR_PARTITION ?= $(BUILD)/nlss_diffusion
+IR_BLOCK_LEFS ?= $(BLOCK_LEFS_nlss_top)
 IR_POWER ?= $(BUILD)/power_final
 IR_ACTIVITY ?= $(IR_POWER)/workload/activity.txt
 IR_BUMPS ?= signoff/nlss_top.bumps.toml
@@ -836,7 +915,7 @@ ir_run = $(PYTHON) scripts/ir_combined.py --folder $(1) --bumps $(2) --activity 
   --coverage $(ACTIVITY_COVERAGE) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --tech-lef $(TECH_LEF) \
   --stdcell-libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" --partition-master nlss_diffusion \
   --top-def $(IR_TOP)/final.def --top-spef $(IR_TOP)/final.spef --top-sdc constraints/nlss_top.func.sdc \
-  --top-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
+  --top-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(IR_BLOCK_LEFS)" \
   --top-libs "$(call macro_libs,nlss_top)" --top-limits signoff/nlss_top.limits.toml \
   --partition-def $(IR_PARTITION)/final.def --partition-spef $(IR_PARTITION)/final.spef \
   --partition-sdc constraints/nlss_diffusion.func.sdc --partition-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" \
@@ -909,26 +988,32 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
 
-# own checks of release 1.1 on the ECO's layout, with the partition of release 1.0: the floorplan targets on
-# the final layout, scan shift, thresholds, flat timing and skew beside the ECO's whole sign-off run, power of
-# the three runs with the bench of 1.1, and the combined drop, each in folders of its own
+# own checks of release 1.2 on the final layouts of release 1.1's top and the ECO partition: the floorplan targets,
+# scan shift through both levels, thresholds, flat timing and skew beside the whole sign-off runs, power of the
+# three runs with the bench of 1.1, and the combined drop, each in folders of their own
 ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-eco_layout = LAYOUT_nlss_top=$(ECO_TOP) CHECK_STAGE=final
-.PHONY: check-eco check-floorplan-nlss_top_eco check-scan-eco check-vt-eco check-flat-eco check-power-eco check-ir-eco
-check-eco: check-floorplan-nlss_top_eco check-scan-eco check-vt-eco check-flat-eco check-power-eco check-ir-eco
-check-floorplan-nlss_top_eco: $(ECO_TOP)/final.def $(BLOCK_LEFS_nlss_top)
+eco_layout = LAYOUT_nlss_top=$(ECO_TOP) LAYOUT_nlss_diffusion=$(ECO_PART) CHECK_STAGE=final
+.PHONY: check-eco check-floorplan-nlss_top_eco check-floorplan-nlss_diffusion_eco check-scan-eco check-vt-eco check-flat-eco \
+  check-power-eco check-ir-eco
+check-eco: check-floorplan-nlss_top_eco check-floorplan-nlss_diffusion_eco check-scan-eco check-vt-eco check-flat-eco \
+  check-power-eco check-ir-eco
+check-floorplan-nlss_top_eco: $(ECO_TOP)/final.def $(BLOCK_LEFS_nlss_top_eco)
 	LEVEL=nlss_top STAGE=placed DEF=$(ECO_TOP)/final.def MACRO_LIBS="$(call macro_libs,nlss_top)" \
-	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" $(call openroad_batch,scripts/check_floorplan.tcl)
-check-scan-eco: $(ECO_TOP)/final.v
-	@$(MAKE) --no-print-directory $(eco_layout) CHECKS=$(BUILD)/checks_eco check-scan-nlss_top
-check-vt-eco: $(ECO_TOP)/final.v
-	@$(MAKE) --no-print-directory $(eco_layout) check-vt-nlss_top
+	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top_eco)" $(call openroad_batch,scripts/check_floorplan.tcl)
+check-floorplan-nlss_diffusion_eco: $(ECO_PART)/final.def
+	LEVEL=nlss_diffusion STAGE=placed DEF=$(ECO_PART)/final.def MACRO_LIBS="$(call macro_libs,nlss_diffusion)" \
+	  MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" $(call openroad_batch,scripts/check_floorplan.tcl)
+check-scan-eco: $(ECO_TOP)/final.v $(ECO_PART)/final.v
+	@$(MAKE) --no-print-directory $(eco_layout) CHECKS=$(BUILD)/checks_eco check-scan-nlss_diffusion check-scan-nlss_top
+check-vt-eco: $(ECO_TOP)/final.v $(ECO_PART)/final.v
+	@$(MAKE) --no-print-directory $(eco_layout) check-vt-nlss_diffusion check-vt-nlss_top
 check-flat-eco:
-	@$(MAKE) --no-print-directory FLAT=$(BUILD)/flat_eco FLAT_TOP_RUN=nlss_top_eco check-flat
-check-power-eco: $(ECO)/nlss_top.json $(ECO_TOP)/final.v
+	@$(MAKE) --no-print-directory FLAT=$(BUILD)/flat_eco FLAT_TOP_RUN=nlss_top_eco FLAT_PARTITION_RUN=nlss_diffusion_eco check-flat
+check-power-eco: $(ECO)/nlss_top.json $(ECO_TOP)/final.v $(ECO_PART)/final.v
 	@$(MAKE) --no-print-directory $(eco_layout) POWER=$(BUILD)/power_final_eco BENCH_FILES="$(ECO_BENCH_FILES)" check-power
 check-ir-eco:
-	@$(MAKE) --no-print-directory IR=$(BUILD)/ir_eco IR_TOP=$(ECO_TOP) IR_POWER=$(BUILD)/power_final_eco check-ir
+	@$(MAKE) --no-print-directory IR=$(BUILD)/ir_eco IR_TOP=$(ECO_TOP) IR_PARTITION=$(ECO_PART) \
+	  IR_BLOCK_LEFS=$(BLOCK_LEFS_nlss_top_eco) IR_POWER=$(BUILD)/power_final_eco check-ir
 
 # hold buffers of each routed level by path class: the worst path through each tree of them, its clock
 # terms, and its slack with the buffers taken out, at the fast corner

@@ -50,8 +50,9 @@ step clock_gating make check-gating
 step early_partition make early-nlss_diffusion
 step early_top make early-nlss_top
 
-# release 1.1's ECO on the routed top of 1.0, and sign-off's early checks on its layout
-step eco_layout make final-nlss_top_eco
+# the ECOs of releases 1.1 and 1.2 on the routed top and partition of 1.0, and sign-off's early checks on them
+step eco_layout make final-nlss_top_eco final-nlss_diffusion_eco
+step early_eco_partition make early-nlss_diffusion_eco
 step early_eco make early-nlss_top_eco
 
 echo "checks:$failures"

@@ -77,27 +77,29 @@ after() {
   if passed $needs; then "$@"; else skipped $needs; fi
 }
 
-# release 1.0's levels through their streams and views, then release 1.1's ECO on the routed top and the
-# cell models that the netlist simulations below share
+# release 1.0's levels through their streams and views, then the ECOs of releases 1.1 and 1.2 on the routed
+# top and partition, and the cell models that the netlist simulations below share
 start_step layouts make final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion final-nlss_top gds-nlss_top
 wait_for layouts
-start_step eco_layout after layouts make eco-src final-nlss_top_eco gds-nlss_top_eco build/checks/cells/stamp
+start_step eco_layout after layouts make eco-src final-nlss_top_eco final-nlss_diffusion_eco gds-nlss_diffusion_eco \
+  views-final-nlss_diffusion_eco gds-nlss_top_eco build/checks/cells/stamp
 wait_for eco_layout
 
-# the power runs of both tops, three netlist simulations each, side by side on one thread each; the
-# netlist checks and hold classes beside them
+# the power runs of releases 1.0 and 1.2, three netlist simulations each, side by side on one thread each;
+# the netlist checks and hold classes beside them
 start_step power after layouts make -j 3 THREADS=1 CHECK_STAGE=final POWER=build/power_final check-power
 start_step power_eco after eco_layout make -j 3 THREADS=1 check-power-eco
 start_step scan after layouts make CHECK_STAGE=final CHECKS=build/checks_final check-scan-nlss_diffusion check-scan-nlss_top
 start_step scan_eco after eco_layout make check-scan-eco
 start_step threshold after layouts make CHECK_STAGE=final check-vt
 start_step threshold_eco after eco_layout make check-vt-eco
-start_step floorplan_eco after eco_layout make check-floorplan-nlss_top_eco
+start_step floorplan_eco after eco_layout make check-floorplan-nlss_top_eco check-floorplan-nlss_diffusion_eco
 start_step hold_classes after layouts make hold-classes
 
-# the whole sign-off of each level, the partition first, since both tops' checks of levels read its report
+# the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports
 start_step signoff_partition after layouts whole_run signoff-nlss_diffusion nlss_diffusion
-wait_for signoff_partition
+start_step signoff_partition_eco after eco_layout whole_run signoff-nlss_diffusion_eco nlss_diffusion_eco
+wait_for signoff_partition signoff_partition_eco
 start_step signoff_top after layouts whole_run signoff-nlss_top nlss_top
 start_step signoff_eco after eco_layout whole_run signoff-nlss_top_eco nlss_top_eco
 
@@ -114,7 +116,7 @@ wait_for power power_eco
 start_step ir_combined after power make check-ir check-ir-bad
 start_step ir_combined_eco after power_eco make check-ir-eco
 
-# hand-off views of both releases, each read back, and the IR and power reports, with their checksums; the
+# hand-off views of releases 1.0 and 1.2, each read back, and the IR and power reports, with their checksums; the
 # reports' generators must fail on bad inputs
 wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes
 start_step handoff make handoff

@@ -1,9 +1,5 @@
 related_clocks = [["clk", "reg_clk"]]
 
-# timing views of the partition: final, or 6_place for a trial against the placed partition
-[vars]
-partition = "final"
-
 # drivers, loads, scan ports and the shift mode, beside the locked budgets
 [[timing.port]]
 name = "cand_*"
@@ -45,14 +41,6 @@ model = ["tb/models/fakeram7_256x34.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
-
-# the hardened partition, placed four times; the top is laid out with an abstract of the routed partition
-# whose wires stay exact along its pin row
-[[macro]]
-name = "nlss_diffusion"
-lef = "build/nlss_top/nlss_diffusion.lef"
-gds = "build/nlss_diffusion/final.gds"
-lib = { slow = "build/nlss_diffusion/${partition}_slow.lib", typical = "build/nlss_diffusion/${partition}_typical.lib", fast = "build/nlss_diffusion/${partition}_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -6,6 +6,18 @@ synth = "build/nlss_top/1_synth.v"
 def = "build/nlss_top/final.def"
 gds = "build/nlss_top/final.gds"
 
+# timing views of the partition: final, or 6_place for a trial against the placed partition
+[vars]
+partition = "final"
+
+# the hardened partition, placed four times; the top is laid out with an abstract of the routed partition
+# whose wires stay exact along its pin row
+[[macro]]
+name = "nlss_diffusion"
+lef = "build/nlss_top/nlss_diffusion.lef"
+gds = "build/nlss_diffusion/final.gds"
+lib = { slow = "build/nlss_diffusion/${partition}_slow.lib", typical = "build/nlss_diffusion/${partition}_typical.lib", fast = "build/nlss_diffusion/${partition}_fast.lib" }
+
 # bad inputs of the bench's register, strobe and k checks, each caught by the run named
 [[fault]]
 patch = "tests/cases/bench_faults/port_reset_state.patch"

@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/timing.tcl
 
 # the shift constraints time scan_en from its port into every scan select and clock-gate test input, which
-# the functional ones hold at 0. The layout of release 1.0 was repaired on the functional ones alone, so the
-# enable has no port buffer and reaches the register port's flops ahead of their late clock
+# the functional ones hold at 0. The layouts of release 1.0 were repaired on the functional ones alone, so
+# the enable has no port buffer and reaches some scan flops ahead of their clock. Both levels run this stage
+# with their own settings and shift constraints
 set block [ord::get_db_block]
 set start [dict create]
 foreach inst [$block getInsts] {
@@ -15,7 +16,7 @@ foreach inst [$block getInsts] {
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -min
 
-# nets of the enable's tree: from the port through buffers
+# nets of the enable's tree: from the port through buffers and inverters
 set tree {}
 set work [list [[$block findBTerm scan_en] getNet]]
 while {[llength $work] > 0} {
@@ -24,7 +25,7 @@ while {[llength $work] > 0} {
   lappend tree $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     if {[$output getNet] ne "NULL"} {
       lappend work [$output getNet]
