@@ -355,4 +355,6 @@ the sections on clock gating and scan.
        passes included, so software writes P again after that reset. A copy
        of P in each queue entry would add 64 flops to the queue, which the
        ECO does not take. Both documents now say so.
-     - open
+     - ``reset_reg``, where the queued pass gives the pending k of P = 7
+       (bin 41, against 54 at P = 9) and the next frame start that of the
+       P written after the reset
