@@ -23,6 +23,30 @@ nlss_diffusion,setup_slack_ns,0.032012
 nlss_diffusion,synth_cells,15853
 nlss_diffusion,timed_endpoints,21748
 nlss_diffusion,wire_length_um,111060
+nlss_diffusion_eco,bench_bypass_from_ns,129.204
+nlss_diffusion_eco,bench_bypass_steady_first_row,10
+nlss_diffusion_eco,bench_bypass_steady_from_ns,484.404
+nlss_diffusion_eco,bench_bypass_steady_rows,6
+nlss_diffusion_eco,bench_bypass_steady_to_ns,697.525
+nlss_diffusion_eco,bench_bypass_to_ns,1026.08
+nlss_diffusion_eco,bench_cycles,204897
+nlss_diffusion_eco,bench_idle_from_ns,210.456
+nlss_diffusion_eco,bench_idle_to_ns,17974
+nlss_diffusion_eco,bench_pass_cycles,204897
+nlss_diffusion_eco,bench_pass_from_ns,100.788
+nlss_diffusion_eco,bench_pass_to_ns,182048
+nlss_diffusion_eco,cell_area_um2,2905.05
+nlss_diffusion_eco,core_area_um2,12546.7
+nlss_diffusion_eco,die_area_um2,13064.7
+nlss_diffusion_eco,excepted_endpoints,0
+nlss_diffusion_eco,exceptions,1
+nlss_diffusion_eco,hold_slack_ns,0.00972
+nlss_diffusion_eco,period_ns,0.8889
+nlss_diffusion_eco,power_mw,51.348
+nlss_diffusion_eco,setup_slack_ns,0.032012
+nlss_diffusion_eco,synth_cells,15853
+nlss_diffusion_eco,timed_endpoints,21748
+nlss_diffusion_eco,wire_length_um,111060
 nlss_top,bench_bypass_from_ns,129.204
 nlss_top,bench_bypass_steady_first_row,10
 nlss_top,bench_bypass_steady_from_ns,484.404
@@ -60,16 +84,16 @@ nlss_top_eco,bench_idle_to_ns,17974
 nlss_top_eco,bench_pass_cycles,204897
 nlss_top_eco,bench_pass_from_ns,100.788
 nlss_top_eco,bench_pass_to_ns,182048
-nlss_top_eco,cell_area_um2,2848.96
+nlss_top_eco,cell_area_um2,2849.12
 nlss_top_eco,core_area_um2,78326.7
 nlss_top_eco,die_area_um2,79599.6
 nlss_top_eco,excepted_endpoints,104
 nlss_top_eco,exceptions,10
-nlss_top_eco,hold_slack_ns,0.00836
+nlss_top_eco,hold_slack_ns,0.008361
 nlss_top_eco,max_delays_ns,12.6667
 nlss_top_eco,period_ns,0.8889
-nlss_top_eco,power_mw,251.2
-nlss_top_eco,setup_slack_ns,0.039635
+nlss_top_eco,power_mw,251.196
+nlss_top_eco,setup_slack_ns,0.0396
 nlss_top_eco,synth_cells,12683
 nlss_top_eco,timed_endpoints,24965
-nlss_top_eco,wire_length_um,192255
+nlss_top_eco,wire_length_um,192158
