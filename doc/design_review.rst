@@ -358,3 +358,74 @@ the sections on clock gating and scan.
      - ``reset_reg``, where the queued pass gives the pending k of P = 7
        (bin 41, against 54 at P = 9) and the next frame start that of the
        P written after the reset
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read against the specification's sections on clocks, resets
+and modes, scan and the layout flow, and against the run records of the
+shift mode and of release 1.1's ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - high
+     - Up to release 1.0 the shift constraints held ``scan_en`` at 1 and the
+       functional ones at 0, so its change between shift and capture was
+       timed in no mode. Once the shift constraints timed it, hold was
+       missed at both levels: by 19.5 ps at SS into ``u_control.step[0]`` of
+       the partition, and by 73.7 ps at SS at 62 scan flops of the top, most
+       of them on the register port's clock. Neither level had a port
+       buffer on it. The layout flow repairs hold and places port buffers
+       from the functional constraints alone (specification, section
+       "Layout flow").
+     - Release 1.1's top gets a port buffer and hold buffers on the
+       enable's tree in the shift mode (ECO stage ``2_scan_enable``, 24
+       cells), and release 1.2's partition the same from the same script
+       with its own settings (ECO stage ``1_scan_enable``, a port buffer and
+       one hold buffer). Release 1.0's layouts keep both misses, listed as
+       release 1.0's in the pending list.
+     - se1 (the misses), rel4 (release 1.1's top), rel5 (release
+       1.2's partition)
+   * - S2
+     - low
+     - Release 1.1's top had 34.1 ps of skew by level against release 1.0's
+       28.9 ps, and 31.6 ps against 17.2 ps at its port registers (rel4).
+       Its ECO placed the new gate ``u_regs.u_percentile_gate`` among its
+       four registers, about 60 um east of the ``reg_clk`` leaf buffer that
+       clocks it. The leaf's net grew from 2.6 um and 0.33 fF to 91.0 um and
+       12.2 fF, the new registers were clocked 31.6 ps after the mean
+       ``reg_clk`` arrival at SS, and the two other gates on that leaf
+       clocked 15 registers 7.6 to 8.7 ps later.
+     - Release 1.2 places the gate beside the leaf's buffer as
+       ``ICGx2_ASAP7_75t_R``, like its neighbours, with its registers beside
+       it (ECO stage ``3_gate``, two buffers on the longer scan and data
+       nets).
+     - rel5: skew 28.9 ps, port skew 17.3 ps
+   * - S3
+     - low
+     - The four registers ``u_sequencer.load_percentile`` of release 1.1
+       hang on the net of ``u_config_gate``, as the RTL gates them, and add
+       3.4 fF to it. Its clock slew at TT rose from 44.4 ps to 56.9 ps
+       against the limit of 60 ps, and its 16 other registers are clocked
+       7.5 to 9.2 ps later (rel4). Skew by level is unchanged by it.
+     - None in release 1.2. A copy of the gate for the four registers would
+       restore the slew, at one cell and a start clock net routed again.
+     - open: rel5 reads 57.0 ps
+   * - S4
+     - low
+     - A register-port reset alone clears ``DET_THRESHOLD`` and
+       ``DET_SHIFT``, which a pass takes when it is loaded, as it takes P.
+       A pass queued before such a reset then runs its detector with both
+       at 0. The interface specification said so for P alone.
+     - The interface specification's row on a register-port reset with
+       descriptors queued names both registers.
+     - open: no bench run queues a detector pass over a register-port
+       reset

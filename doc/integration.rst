@@ -290,7 +290,10 @@ path needs at SS, flat.
 Release 1.1's top has a port buffer on ``scan_en`` and hold buffers on its
 tree, so that its own paths hold in the shift mode (run record "Release 1.1:
 the ECO on the routed top"). The partition, which release 1.1 keeps, still has
-neither, so the rule above holds for release 1.1 as well.
+neither, so the rule above holds for release 1.1 as well. Release 1.2's
+partition has both (run record "Release 1.2: the ECO on the routed
+partition"), so release 1.2 holds in the shift mode at both levels and flat,
+and needs no rule on the timing of ``scan_en`` beyond its constraints.
 
 Power
 -----
@@ -408,10 +411,12 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts into
 ``build/handoff``, one folder for each level, reads every view back with the
-tool that uses it, and fails on any error. Release 1.1's top, the ECO's
-layout, has a folder of its own, ``nlss_top_eco``, whose files are named by
-the module, ``nlss_top``, as release 1.0's are, and its own reports in
-``reports_eco``. Release 1.1 is that top with the partition's folder. ``build/handoff/manifest.txt``
+tool that uses it, and fails on any error. Release 1.2's top and partition,
+the ECOs' layouts, have folders of their own, ``nlss_top_eco`` and
+``nlss_diffusion_eco``, whose files are named by the modules, ``nlss_top`` and
+``nlss_diffusion``, as release 1.0's are, and its own reports in
+``reports_eco``. Release 1.2 is those two folders, and release 1.0 the folders
+``nlss_top`` and ``nlss_diffusion``. ``build/handoff/manifest.txt``
 gives the commit, the extraction settings, the scan chains, the result of each
 read-back and the checksum of each file. The figures below are from the
 hand-off step of run rel3, on its final layouts.

@@ -329,7 +329,9 @@ Outcomes where requests meet
    * - register-port reset while descriptors are queued
      - P is 7 for every pass taken after the reset, queued passes included,
        since passes take P when they are loaded; software writes P again
-       after such a reset (new in 1.1)
+       after such a reset (new in 1.1). ``DET_THRESHOLD`` and ``DET_SHIFT``
+       are taken the same way, so a queued pass runs its detector with both
+       at 0 unless software writes them again before the pass is loaded
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
      - the pending k keeps whichever comes last, the write or the
        histogram's result; the result is written 67 cycles after the pass's

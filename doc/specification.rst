@@ -683,6 +683,19 @@ buffer to the pin (about 130 ps), or the wire from the pin and the setup
 (about 60 ps). Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
 8 fF, as at the top's ports. All minimum delays are 0.
 
+Layout flow
+-----------
+
+The layout flow repairs hold and places port buffers from the functional
+constraints alone. A signal that is constant there and switches in another
+mode is therefore never repaired. ``scan_en`` is 0 in the functional mode and
+changes between shift and capture, so the layouts of release 1.0 have no port
+buffer on it, and some of its branches miss hold in the shift mode once the
+shift constraints time it (run record "scan_en in the shift mode"). A later
+build of either level repairs hold and places port buffers in every mode
+whose constraints time a signal, or runs the ``scan_en`` stage of the ECOs
+below on its routed layout before it is finished.
+
 Releases
 --------
 
@@ -690,6 +703,12 @@ Release 1.1 adds the ``PERCENTILE`` register, which sets the percentile of
 the contrast factor (section "Histogram and contrast factor"). It is made as a
 functional ECO on the routed top of release 1.0, and the partition is
 unchanged.
+
+Release 1.2 changes no function. Its partition is release 1.0's routed
+partition with a port buffer on ``scan_en`` and its hold in the shift mode,
+made as an ECO. Its top is release 1.1's routed top with that ECO's new clock
+gate and registers placed again beside the gate's tree leaf, and it takes the
+partition of release 1.2.
 
 ECO of release 1.1
 ~~~~~~~~~~~~~~~~~~
@@ -737,7 +756,7 @@ in the shift mode on the nets of its buffer tree alone. The shift constraints
 time ``scan_en`` from release 1.1 on, and release 1.0's layout, repaired on
 the functional constraints where ``scan_en`` is 0, had neither (run record
 "scan_en in the shift mode"). The partition's own port buffer and its one
-hold miss stay open, since the partition is not changed.
+hold miss stay open in release 1.1, since the partition is not changed.
 
 The ECO's sign-off configuration includes the top's limits unchanged, and a
 frozen table whose start is release 1.0's routed top. Ports, pins, pin order,
@@ -746,3 +765,40 @@ The netlist, logic and placement are left out, since the change adds and
 removes cells. Goals bound the cells added (250), removed (140), moved (0)
 and resized (0), and the nets routed again (600), from the change's estimate.
 Equivalence is proved against the resynthesized copy and against its RTL.
+
+ECO of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+The partition's RTL and netlist are those of release 1.0. The stage that
+gives release 1.1's top its ``scan_en`` port buffer runs on release 1.0's
+routed partition with the partition's settings and shift constraints. It
+follows the enable's tree from its port through buffers and inverters, puts
+a ``BUFx4_ASAP7_75t_R`` at the port and repairs hold in the shift mode on the
+tree's nets alone, with the partition's hold margin of 8 ps, while every
+other cell and net of the start is kept. New cells take free sites, and only
+the nets whose pins changed are routed again. The partition is then
+finished, streamed and given its timing views as release 1.0's.
+
+The partition's abstract for the top changes where the port buffer meets the
+``scan_en`` pin, within the band whose wires the abstract keeps exact. The top
+is not routed again. Its sign-off reads the new abstract and the merged
+stream, so that its DRC and LVS show its routing legal against the new
+partition.
+
+The partition's sign-off configuration includes its limits unchanged, and a
+frozen table whose start is release 1.0's routed partition. Ports, pins, pin
+order, outline, logic, placement and the clock tree are kept, with the
+supply's M6 and the vias below it. The netlist is left out, since buffers are
+added, and so are the base layers and the signal layers M1 to M5, on which
+the enable's nets are routed again. Goals bound the cells added (5), removed,
+moved and resized (0) and the nets routed again (12), from the change's
+estimate of a port buffer and up to four hold buffers.
+
+Release 1.1's stage ``1_eco`` placed the new clock gate
+``u_regs.u_percentile_gate`` among its four registers, about 60 um east of the
+``reg_clk`` tree leaf that clocks it. The leaf's wire then made the new
+registers late and slowed the two other gates on that leaf. A stage of
+release 1.2 puts the gate beside the buffer of its leaf, as
+``ICGx2_ASAP7_75t_R`` like its neighbours, and its registers beside it, with
+every other cell held. The nets of the five cells are routed again, and
+slew, setup and hold are then repaired by new buffers on those nets alone.
