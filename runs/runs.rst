@@ -387,6 +387,72 @@ files made the run.
      - 0
      - equal to rec2
      - release notes of 1.1
+   * - g1
+     - ee136be without the repair
+     - ``nlss_top_eco``
+     - stage ``3_gate``: the new gate beside its leaf, sign-off's timing checks alone
+     - met, figure not kept
+     - 0
+     - met, figure not kept
+     - none
+     - 0
+     - slew over at 6 pins on the moved registers' nets, 345.3 ps against 250
+     - `Release 1.2: the ECO on the routed partition`_
+   * - g2
+     - ee136be
+     - ``nlss_top_eco``
+     - stage ``3_gate`` with its repair (two buffers), sign-off's timing checks alone
+     - +39.6
+     - 0
+     - +8.4
+     - none
+     - 0
+     - skew 28.9 ps, port skew 17.3 ps
+     - `Release 1.2: the ECO on the routed partition`_
+   * - rec3
+     - ad7b39f
+     - ``nlss_diffusion_eco``, ``nlss_top_eco``
+     - whole sign-off runs with ``--record``: both SIGNOFF PASS (29 and 31 checks)
+     - +32.0, +39.6
+     - 0
+     - +9.7, +8.4
+     - none
+     - 0
+     - partition 2 cells added, 3 nets; top 185 added, 84 removed, 478 nets
+     - `Release 1.2: the ECO on the routed partition`_
+   * - rel5
+     - 755f9a4
+     - all four
+     - ``make signoff`` from a clean checkout: release 1.0, release 1.1's ECO and release 1.2's ECOs; both levels of 1.2 SIGNOFF PASS, 1.0's OPEN on ``scan_en``
+     - +32.0, +54.9, +32.0, +39.6
+     - 0
+     - +9.7, +8.4 (1.0: -19.5, -73.7 in shift at SS)
+     - none
+     - 0
+     - equal to rec3 and rel4
+     - release notes of 1.2
+   * - rel12p
+     - 755f9a4
+     - ``nlss_diffusion_eco``
+     - whole sign-off run with ``--release`` on rel5's build: SIGNOFF PASS, 30 checks passed
+     - +32.0
+     - 0
+     - +9.7
+     - none
+     - 0
+     - equal to rel5
+     - release notes of 1.2
+   * - rel12t
+     - 755f9a4
+     - ``nlss_top_eco``
+     - whole sign-off run with ``--release`` on rel5's build: SIGNOFF PASS, 32 checks passed
+     - +39.6
+     - 0
+     - +8.4
+     - none
+     - 0
+     - equal to rel5
+     - release notes of 1.2
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -400,3 +466,4 @@ files made the run.
 .. include:: scan_enable_shift.rst
 .. include:: bypass_steady_power.rst
 .. include:: nlss_top_eco.rst
+.. include:: nlss_diffusion_eco.rst

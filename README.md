@@ -9,28 +9,25 @@ diffusion partition, `nlss_diffusion`, hardened once and placed four times.
 
 ![routed top](doc/images/nlss_top_routed.png)
 
-Release 1.1 is release 1.0 with the register `PERCENTILE`, which sets the
-percentile of the contrast factor, made as a functional ECO on the routed
-top of release 1.0 (`nlss_top_eco`, 183 cells added, 84 removed, none moved).
-The partition is release 1.0's. The release notes of 1.1
-(`doc/release_notes_1_1.rst`) and 1.0 (`doc/release_notes.rst`) list what is
-handed over and the known limits.
-
-Release 1.1 is not signed off. Since this release the shift constraints time
-`scan_en`, and the partition of release 1.0 has neither a port buffer on it
-nor hold on one of its branches (run se1). Those two items stand in
-`signoff/pending`, so the partition's whole run reads SIGNOFF OPEN, and so do
-both tops, whose check of levels reads the partition's run. Release 1.1's top
-has its own `scan_en` port buffer and hold buffers from the ECO and passes
-every other check. `make signoff` from a clean checkout at commit 88c7950
-(run rel4) built release 1.0 and then the ECO, gave SIGNOFF OPEN at all three
-levels with every failure on the pending list, and passed every own check but
-release 1.0's flat shift timing, which is pending on the same paths.
-Release 1.0's databases and its timing, drop and area figures are unchanged.
+Release 1.2 is signed off. It changes no function: it is release 1.1, which
+added the register `PERCENTILE` as a functional ECO on the routed top of
+release 1.0, with the partition's `scan_en` port buffer and shift hold made
+as an ECO on release 1.0's routed partition (`nlss_diffusion_eco`, 2 cells
+added), and with release 1.1's new clock gate placed again beside its tree
+leaf (`nlss_top_eco`, 185 cells added, 84 removed, none moved or resized).
+`make signoff` from a clean checkout at commit 755f9a4 (run rel5) built
+release 1.0, release 1.1's ECO and the ECOs of release 1.2, and gave SIGNOFF
+PASS for both levels of release 1.2 with every own check on them passing;
+sign-off's release bars gave SIGNOFF PASS on both configurations (runs
+rel12p and rel12t). Release 1.0's levels keep their `scan_en` misses, which
+`signoff/pending` lists as release 1.0's, and read SIGNOFF OPEN on those
+alone. The release notes of 1.2 (`doc/release_notes_1_2.rst`), 1.1 and 1.0
+list what is handed over and the known limits.
 
 The RTL of release 1.0 is frozen at commit 46c8afd; release 1.1's changes to
 the RTL, the bench and the model are the patch `eco/percentile.patch`, which
-the build applies to a copy. The outlines are frozen in the flow:
+the build applies to a copy. Release 1.2 changes no source. The outlines are
+frozen in the flow:
 
 | level | die (um) | die area (um2) | core (um) |
 |---|---|---|---|
@@ -41,42 +38,43 @@ the build applies to a copy. The outlines are frozen in the flow:
 
 Each row names the run that gave its figure; runs are listed with their
 commits in `runs/runs.rst`. Sign-off figures are setup at SS and hold at FF
-on extracted wires. Where two figures stand, the first is release 1.0's top
-and the second release 1.1's.
+on extracted wires. The figures are release 1.2's; where two stand, the
+first is release 1.0's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, open: `scan_en` port buffer and shift hold | rel4 |
-| top sign-off | SIGNOFF PASS | 1.0: SIGNOFF OPEN, 28 passed; 1.1: SIGNOFF OPEN, 31 passed, open: the partition's level | rel4 |
-| release bars, 1.1 | SIGNOFF PASS | SIGNOFF FAIL, 31 checks passed, levels failed | rel11 |
-| clock, partition | 888.9 ps | setup +32.0 ps, hold +9.7 ps | rel4 |
-| clock, top | 888.9 ps | setup +54.9 / +39.6 ps, hold +8.4 / +8.4 ps | rel4 |
-| clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.51 / +5.52 ps at FF | rel4 (`check-flat`) |
-| `scan_en` in shift | setup and hold at every corner | hold -19.5 ps partition (pending), top -73.7 / +10.5 ps, flat -78.12 / +6.96 ps at SS | rel4 |
-| ECO goals | 250 added, 140 removed, 0 moved or resized, 600 nets | 183, 84, 0, 0, 472 | rel4 |
-| skew in the core domain | 100 ps | flat 27.7 / 27.8 ps at SS between related registers; partition 21.6 ps, top 28.9 / 34.1 ps by level | rel4 |
-| partition insertion delay | about 150 ps | 147.4 ps at SS | rel4 |
-| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel4 (bench `workload`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (1.0: OPEN on `scan_en`) | rel5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed (1.0: OPEN on `scan_en` and levels) | rel5 |
+| release bars | SIGNOFF PASS | SIGNOFF PASS on both levels | rel12p, rel12t |
+| clock, partition | 888.9 ps | setup +32.0 ps, hold +9.7 ps | rel5 |
+| clock, top | 888.9 ps | setup +54.9 / +39.6 ps, hold +8.4 ps | rel5 |
+| clock, flat | 888.9 ps | setup +31.82 ps at SS, hold +5.45 ps at FF | rel5 (`check-flat`) |
+| `scan_en` in shift | setup and hold at every corner | hold: partition +9.7 ps, top +8.4 ps, flat +6.60 ps at SS and +2.55 ps at FF (1.0: -19.5, -73.7, -78.12 ps at SS) | rel5 |
+| ECO goals, partition | 5 added, 0 removed, moved or resized, 12 nets | 2, 0, 0, 0, 3 | rel5 |
+| ECO goals, top | 250 added, 140 removed, 0 moved or resized, 600 nets | 185, 84, 0, 0, 478 | rel5 |
+| skew in the core domain | 100 ps | flat 27.8 ps at SS between related registers; partition 21.6 ps, top 28.9 ps by level (1.1: 34.1 ps) | rel5 |
+| partition insertion delay | about 150 ps | 147.4 ps at SS | rel5 |
+| pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel5 (bench `workload`) |
 | partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
 | starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` (`check-floorplan`) |
-| channels | at most 12 um | 10.26 um | rel4 (`check-floorplan`) |
-| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% / 2.42% at 1.25 x (u_diffusion2 on VDD); partition 0.26%, top 1.74% / 1.75% in sign-off | rel4 (`check-ir`, sign-off) |
-| idle power | at most 15% of full-load cell power | 3.00% / 3.01% | rel4 (`check-power`) |
-| bypass power | at most 60% of full load | 46.4% / 46.4% (72.28 / 72.30 mW), steady window of 375 full-width rows of a 512x384 frame | rel4 (`check-power`) |
-| gated flops | at least 95% | partition 100.0%, top 98.2% | `make ci`, rel4 (`check-floorplan`) |
-| SLVT share | at most 35% | partition 12.0%, top 5.3% / 5.3% | rel4 (`check-vt`) |
-| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,568 / 2,572 flops, 4 of 1,004 to 1,005 in the partition | rel4 (`check-scan-*`) |
-| coverage | 90% of lines and branches | 1.1: 100% and 99.76%; partition 100% and 100% | rel4 |
-| mutants | 26 of 30, and 14 of 20 in control logic | tops 29 and 15, partition 26 and 17 | rel4 |
-| cells | about 25,000 a partition, 17,000 top | 17,429 and 15,720 / 15,819 in the routed netlists | rel4 (`check-vt`) |
-| port budgets | 400 / 350 / 900 ps | met in every level's sign-off | rel4 |
+| channels | at most 12 um | 10.26 um | rel5 (`check-floorplan`) |
+| static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (u_diffusion2 on VDD); partition 0.26%, top 1.75% in sign-off | rel5 (`check-ir`, sign-off) |
+| idle power | at most 15% of full-load cell power | 3.01% | rel5 (`check-power`) |
+| bypass power | at most 60% of full load | 46.4% (72.30 of 155.92 mW), steady window of 375 full-width rows of a 512x384 frame | rel5 (`check-power`) |
+| gated flops | at least 95% | partition 100.0%, top 98.2% | `make ci`, rel5 (`check-floorplan`) |
+| SLVT share | at most 35% | partition 12.0%, top 5.3% | rel5 (`check-vt`) |
+| scan shift | every chain flushed on the routed netlists | 8 chains of 2,567 to 2,572 flops, 4 of 1,004 to 1,005 in the partition | rel5 (`check-scan-*`) |
+| coverage | 90% of lines and branches | top 100% and 99.76%; partition 100% and 100% | rel5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 and 15, partition 26 and 17 | rel5 |
+| cells | about 25,000 a partition, 17,000 top | 17,431 and 15,821 in the routed netlists | rel5 (`check-vt`) |
+| port budgets | 400 / 350 / 900 ps | met in every level's sign-off | rel5 |
 
 The partition came out at about 17,400 cells against the planned 25,000,
-and the top at about 15,700 against 17,000, with every unit at full size and
+and the top at about 15,800 against 17,000, with every unit at full size and
 one pixel per cycle; nothing was padded or cut. The power figures are
 estimates at the typical corner from the bench's own activity on the final
 netlists, with the macros' power as the specification states it. Step
-results of rel4 are in `runs/excerpts/make_signoff_rel4.txt`.
+results of rel5 are in `runs/excerpts/make_signoff_rel5.txt`.
 
 ## Mutant survivors
 
@@ -101,15 +99,15 @@ mutants, none of them in its changed lines, and the same ones survive
 ## Status
 
 Closed: the specification, interface and integration notes, design review,
-model, RTL, testbench and layouts of release 1.0; release 1.1's register, its
-specification and interface rows, model, bench cases, review, ECO stages and
-sign-off configuration, its own checks and hand-off views; the bypass power
-on a steady window; `scan_en` timed in the shift mode; `make signoff` with
-both tops, steps side by side. Open: the partition's `scan_en` port buffer
-and shift hold, and through them the check of levels of both tops and
-release 1.0's own `scan_en` items (`signoff/pending`), which need an ECO on
-the partition that release 1.1 does not make; the review's case E1 has no
-bench test.
+model, RTL, testbench and layouts of release 1.0; release 1.1's register,
+model, bench cases and ECO; release 1.2's ECO on the partition, the placement
+of release 1.1's clock gate beside its leaf, both levels signed off with the
+release bars, their own checks and hand-off views; the bench test of review
+case E1. Open: release 1.0's own `scan_en` items (`signoff/pending`), since
+its layouts stay as they are; the clock slew of 57.0 ps at TT on the net of
+`u_config_gate`, against 60 ps, from release 1.1's four registers on it
+(design review, row S3); no bench run queues a detector pass over a
+register-port reset (row S4).
 
 ## Use
 
@@ -117,29 +115,30 @@ The landing gate, which `.ci/run` calls:
 
     make ci
 
-It checks the model's cases of both releases, runs sign-off's function
-checks and coverage on the RTL and on release 1.1's copy, places both levels,
-proves the placed partition equal to its RTL, runs the floorplan, scan,
-threshold, four-state and clock-gating checks, makes release 1.1's ECO and
-runs sign-off's early checks on each layout, and ends with a count of passed
-and failed checks. `make all`
+It checks the model's cases of both source releases, runs sign-off's
+function checks and coverage on the RTL and on release 1.1's copy, places
+both levels, proves the placed partition equal to its RTL, runs the
+floorplan, scan, threshold, four-state and clock-gating checks, makes the
+ECOs of releases 1.1 and 1.2 and runs sign-off's early checks on each layout,
+and ends with a count of passed and failed checks (20 in about 20 minutes). `make all`
 builds every level through placement.
 
-The whole sign-off, outside the landing gate (96 minutes in run rel4, up to
-15 threads at once):
+The whole sign-off, outside the landing gate (117 minutes in run
+rel5 beside the landing gate, up to 15 threads at once):
 
     make signoff
 
 It takes both levels of release 1.0 from the committed files through routing
-and the streams, makes release 1.1's ECO on the routed top, runs the whole
-sign-off of the partition and then of both tops side by side, runs the own
-checks on both tops' final layouts (`check-flat`, `check-scan-*`,
-`check-vt`, `check-power`, `check-ir` and their `-eco` twins) and writes the
-hand-off views to `build/handoff`. It passes only if every whole run ends in
+and the streams, makes the ECOs of releases 1.1 and 1.2 on the routed levels,
+runs the whole sign-off of both partitions and then of both tops side by
+side, runs the own checks on the final layouts of both releases
+(`check-flat`, `check-scan-*`, `check-vt`, `check-power`, `check-ir` and
+their `-eco` twins) and writes the hand-off views to `build/handoff`. It passes only if every whole run ends in
 SIGNOFF PASS and every own check passes; a run whose failures all stand on
-the pending list is reported as OPEN.
+the pending list is reported as OPEN, as release 1.0's two levels and its
+flat shift timing are on their `scan_en` items.
 
-The hand-off views of the partition and both tops, from the final layouts
+The hand-off views of the levels of releases 1.0 and 1.2, from the final layouts
 (about six minutes):
 
     make handoff
