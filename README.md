@@ -80,9 +80,10 @@ results of rel5 are in `runs/excerpts/make_signoff_rel5.txt`.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level (runs/excerpts/mutants_1b3bd5a.txt). These survive, and no input within
-the specification shows them at a port. Release 1.1's top draws the same
-mutants, none of them in its changed lines, and the same ones survive
-(runs/excerpts/mutants_1_1.txt):
+the specification shows them at a port. The top of releases 1.1 and 1.2
+draws the same mutants, none of them in 1.1's changed lines, and the same
+ones survive, as do the partition's in release 1.2
+(runs/excerpts/mutants_1_1.txt, runs/excerpts/mutants_1_2.txt):
 
 | level | survivor | reason |
 |---|---|---|
