@@ -121,7 +121,8 @@ function checks and coverage on the RTL and on release 1.1's copy, places
 both levels, proves the placed partition equal to its RTL, runs the
 floorplan, scan, threshold, four-state and clock-gating checks, makes the
 ECOs of releases 1.1 and 1.2 and runs sign-off's early checks on each layout,
-and ends with a count of passed and failed checks (20 in about 20 minutes). `make all`
+and ends with a count of passed and failed checks (20 steps, 13 minutes on
+this machine alone). `make all`
 builds every level through placement.
 
 The whole sign-off, outside the landing gate (117 minutes in run
