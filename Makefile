@@ -1032,3 +1032,21 @@ $(HOLD)/nlss_top.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes
 	@DESIGN=nlss_top FLOW_DIR=flow LIBS="$(call hold_libs,nlss_top) $(PARTITION)/final_fast.lib" DB=$(TOP)/final.odb \
 	  SDC=constraints/nlss_top.func.sdc SPEF=$(TOP)/final.spef PARTITION_MASTER=nlss_diffusion OUT=$@ \
 	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_top.log) | grep -A20 '^class'
+
+# the partition alone on an even and an odd frame, both streams always ready, held to the latency limit
+# bad inputs: ten more register stages on the output, and a limit below the measured figure
+LATENCY := $(CHECKS)/latency
+LATENCY_RTL ?= $(RTL_nlss_diffusion)
+LATENCY_LIMIT ?= 32
+LATENCY_PATCH := tests/cases/latency/slow_output.patch
+latency_run = $(call four_state_sim,nlss_latency_tb,$(1) tb/models/fakeram_256x64.v tests/latency/nlss_latency_tb.sv \
+  +limit=$(2),$(RTL_CELL_MODELS),$(3))
+.PHONY: check-latency check-latency-bad
+check-latency:
+	@mkdir -p $(LATENCY)
+	@$(call timed,$(call verdict,$(call latency_run,$(LATENCY_RTL),$(LATENCY_LIMIT),$(LATENCY)/sim),$(LATENCY)/latency.log,latency nlss_diffusion),latency,checks)
+check-latency-bad: $(LATENCY_PATCH)
+	@rm -rf $(LATENCY)/bad && mkdir -p $(LATENCY)/bad/src
+	@cp --parents $(RTL_nlss_diffusion) $(LATENCY)/bad/src && patch -p1 -s -d $(LATENCY)/bad/src < $(LATENCY_PATCH)
+	@$(call expect_fail,$(call latency_run,$(addprefix $(LATENCY)/bad/src/,$(RTL_nlss_diffusion)),32,$(LATENCY)/bad/sim_slow),$(LATENCY)/bad/slow_output.log,latency nlss_diffusion,4 rows + 34 cycles (limit 32))
+	@$(call expect_fail,$(call latency_run,$(RTL_nlss_diffusion),22,$(LATENCY)/bad/sim_limit),$(LATENCY)/bad/limit_22.log,latency nlss_diffusion,4 rows + 24 cycles (limit 22))
