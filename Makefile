@@ -1,7 +1,25 @@
 include tools/tools.mk
 
 BUILD := build
+
+# constraints, sign-off configurations and their limits
+SDC_DIR := constraints
+SIGNOFF_RUNS := build/signoff
+LEVEL_nlss_diffusion := nlss_diffusion
+LEVEL_nlss_top := nlss_top
+LIMITS_nlss_diffusion := signoff/nlss_diffusion.limits.toml
+LIMITS_nlss_top := signoff/nlss_top.limits.toml
+BUMPS_nlss_top := signoff/nlss_top.bumps.toml
+
+# a speed grade: make GRADE=1200 TARGET builds the same stages in a folder of its own, with the grade's sources,
+# constraints, layout settings and configurations
+GRADE ?=
+grade_inputs =
+ifneq ($(GRADE),)
+include grades/$(GRADE).mk
+endif
 HASH := $(BUILD)/hash
+
 DESIGNS := nlss_diffusion nlss_top
 LAYOUT_DESIGNS := nlss_diffusion nlss_top
 
@@ -39,19 +57,19 @@ timed = start=$$(date +%s); $(1); status=$$?; mkdir -p $(CURDIR)/$(BUILD)/$(3); 
 define synthesis_rules
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.files $(call hash,$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.files $(call hash,$(RTL_$(1)) $(SDC_DIR)/$(1).func.sdc tools/synth.tcl tools/tools.mk)
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs $(BUILD)/$(1)/hints
-	@$$(call timed,$$(call synthesize,$(1),$$<,constraints/$(1).func.sdc,$$@,$(BUILD)/$(1)/reports,$(BUILD)/$(1)/hints,$(BLACKBOXES_$(1))) > $(BUILD)/$(1)/logs/1_synth.log 2>&1,1_synth,$(1))
+	@$$(call timed,$$(call synthesize,$(1),$$<,$(SDC_DIR)/$(1).func.sdc,$$@,$(BUILD)/$(1)/reports,$(BUILD)/$(1)/hints,$(BLACKBOXES_$(1))) > $(BUILD)/$(1)/logs/1_synth.log 2>&1,1_synth,$(1))
 endef
 $(foreach design,$(DESIGNS),$(eval $(call synthesis_rules,$(design))))
 
 # layout stages: $(call stage,DESIGN,SCRIPT,INPUT,OUTPUT)
-stage_env = DESIGN=$(1) FLOW_DIR=flow REPORTS=$(BUILD)/$(1)/reports SDC=constraints/$(1).func.sdc \
+stage_env = DESIGN=$(1) FLOW_DIR=flow REPORTS=$(BUILD)/$(1)/reports SDC=$(SDC_DIR)/$(1).func.sdc \
   NETLIST=$(BUILD)/$(1)/1_synth.v STAGE_IN=$(BUILD)/$(1)/$(3).odb STAGE_OUT=$(BUILD)/$(1)/$(4) \
   MACRO_LIBS="$(call macro_libs,$(1)) $(BLOCK_LIBS_$(1))" MACRO_LEFS="$(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))"
 stage = $(call timed,$(stage_env) $(call layout,flow/lib/$(2).tcl,$(BUILD)/$(1)/logs/$(4).log) > /dev/null,$(4),$(1))
-stage_inputs = $(call hash,flow/lib/libraries.tcl flow/lib/timing.tcl flow/lib/checks.tcl flow/lib/save.tcl flow/$(1)/setup.tcl \
-  constraints/$(1).func.sdc tools/tools.mk $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)))
+stage_inputs = $(call hash,flow/lib/libraries.tcl flow/lib/timing.tcl flow/lib/checks.tcl flow/lib/modes.tcl flow/lib/save.tcl flow/$(1)/setup.tcl \
+  $(SDC_DIR)/$(1).func.sdc tools/tools.mk $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(call grade_inputs,$(1)))
 
 define layout_rules
 .PHONY: floorplan-$(1) place-$(1)
@@ -84,8 +102,8 @@ corner_code_typical := TT
 corner_code_fast := FF
 .PHONY: views-nlss_diffusion
 views-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.lef $(foreach corner,$(CORNERS),$(BUILD)/nlss_diffusion/6_place_$(corner).lib)
-$(BUILD)/nlss_diffusion/model.sdc: $(call hash,constraints/nlss_diffusion.func.sdc)
-	grep -v set_driving_cell constraints/nlss_diffusion.func.sdc > $@
+$(BUILD)/nlss_diffusion/model.sdc: $(call hash,$(SDC_DIR)/nlss_diffusion.func.sdc)
+	grep -v set_driving_cell $(SDC_DIR)/nlss_diffusion.func.sdc > $@
 define view_rules
 $(BUILD)/nlss_diffusion/6_place_$(1).lib: $(call hash,flow/lib/timing_model.tcl flow/lib/libraries.tcl \
     $(BUILD)/nlss_diffusion/6_place.odb $(BUILD)/nlss_diffusion/model.sdc tools/tools.mk)
@@ -144,7 +162,7 @@ $(foreach corner,$(CORNERS),$(eval $(call final_view_rules,$(corner))))
 # the whole sign-off of the partition from a clean checkout; outside the landing gate, since it takes about
 # 20 minutes and most of the machine's memory
 signoff-nlss_diffusion: $(PARTITION)/final.def $(PARTITION)/final.gds views-final-nlss_diffusion
-	signoff run signoff/nlss_diffusion.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL_nlss_diffusion).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # top back end: the tree against the partitions' clock pins and their insertion delay, routing, an ECO on the
 # routed database, finishing and the stream with the partitions' own layouts; repair at the fast corner reads
@@ -224,10 +242,10 @@ $(ECO)/nlss_top.json: $(call hash,$(ECO_PATCH) $(ECO_COPIED))
 $(ECO_TOP)/1_synth.files: $(ECO)/nlss_top.json
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_nlss_top_eco) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
-$(ECO_TOP)/1_synth.v: $(call hash,$(ECO_TOP)/1_synth.files $(RTL_nlss_top_eco) constraints/nlss_top.func.sdc tools/synth.tcl \
+$(ECO_TOP)/1_synth.v: $(call hash,$(ECO_TOP)/1_synth.files $(RTL_nlss_top_eco) $(SDC_DIR)/nlss_top.func.sdc tools/synth.tcl \
     tools/tools.mk)
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_TOP)/hints
-	@$(call timed,$(call synthesize,nlss_top,$(ECO_TOP)/1_synth.files,constraints/nlss_top.func.sdc,$@,$(ECO_TOP)/reports,\
+	@$(call timed,$(call synthesize,nlss_top,$(ECO_TOP)/1_synth.files,$(SDC_DIR)/nlss_top.func.sdc,$@,$(ECO_TOP)/reports,\
 	  $(ECO_TOP)/hints,$(BLACKBOXES_nlss_top)) > $(ECO_TOP)/logs/1_synth.log 2>&1,1_synth,nlss_top_eco)
 
 # the edits that give the routed top the new cones, then the ECO stage on the routed top of 1.0 and the
@@ -237,7 +255,7 @@ $(ECO_TOP)/edits.tcl: $(call hash,flow/lib/eco_cones.py $(ECO_REGISTERS) $(ECO_T
 	@$(PYTHON) flow/lib/eco_cones.py --top nlss_top --new $(ECO_TOP)/1_synth.v --start $(TOP)/final.v \
 	  --registers $(ECO_REGISTERS) --libs "$(STDCELL_LIBS) $(call macro_libs,nlss_top) $(BLOCK_LIBS_nlss_top)" --out $@.new \
 	  | tee $(ECO_TOP)/logs/edits.log && mv $@.new $@
-eco_stage_env = DESIGN=nlss_top FLOW_DIR=flow REPORTS=$(ECO_TOP)/reports SDC=constraints/nlss_top.func.sdc \
+eco_stage_env = DESIGN=nlss_top FLOW_DIR=flow REPORTS=$(ECO_TOP)/reports SDC=$(SDC_DIR)/nlss_top.func.sdc \
   MACRO_LIBS="$(call macro_libs,nlss_top) $(BLOCK_LIBS_nlss_top)" MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)"
 $(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: THREADS := $(ROUTE_THREADS)
 $(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: $(top_backend_inputs) $(call hash,flow/lib/eco_function.tcl $(ECO_TOP)/edits.tcl \
@@ -246,8 +264,8 @@ $(ECO_TOP)/1_eco.odb $(ECO_TOP)/1_eco.def &: $(top_backend_inputs) $(call hash,f
 	  ECO_EDITS=$(ECO_TOP)/edits.tcl $(call layout,flow/lib/eco_function.tcl,$(ECO_TOP)/logs/1_eco.log) > /dev/null,1_eco,nlss_top_eco)
 # the enable's port buffer and its hold in the shift mode, which release 1.0's layout never timed
 $(ECO_TOP)/2_scan_enable.odb $(ECO_TOP)/2_scan_enable.def &: $(top_backend_inputs) \
-    $(call hash,flow/lib/eco_scan_enable.tcl constraints/nlss_top.shift.sdc $(ECO_TOP)/1_eco.odb)
-	@$(top_fast_libs) $(call timed,$(eco_stage_env) SDC=constraints/nlss_top.shift.sdc STAGE_IN=$(ECO_TOP)/1_eco.odb \
+    $(call hash,flow/lib/eco_scan_enable.tcl $(SDC_DIR)/nlss_top.shift.sdc $(ECO_TOP)/1_eco.odb)
+	@$(top_fast_libs) $(call timed,$(eco_stage_env) SDC=$(SDC_DIR)/nlss_top.shift.sdc STAGE_IN=$(ECO_TOP)/1_eco.odb \
 	  STAGE_OUT=$(ECO_TOP)/2_scan_enable $(call layout,flow/lib/eco_scan_enable.tcl,$(ECO_TOP)/logs/2_scan_enable.log) \
 	  > /dev/null,2_scan_enable,nlss_top_eco)
 # release 1.2: release 1.1's new clock gate beside the buffer of its tree leaf, at its neighbours' size, and its
@@ -286,14 +304,14 @@ part_eco_env = DESIGN=nlss_diffusion FLOW_DIR=flow REPORTS=$(ECO_PART)/reports \
   MACRO_LIBS="$(call macro_libs,nlss_diffusion)" MACRO_LEFS="$(call macro_lefs,nlss_diffusion)"
 $(ECO_PART)/1_scan_enable.odb $(ECO_PART)/1_scan_enable.def &: THREADS := $(ROUTE_THREADS)
 $(ECO_PART)/1_scan_enable.odb $(ECO_PART)/1_scan_enable.def &: $(backend_inputs) \
-    $(call hash,flow/lib/eco_scan_enable.tcl constraints/nlss_diffusion.shift.sdc $(PARTITION)/final.odb)
+    $(call hash,flow/lib/eco_scan_enable.tcl $(SDC_DIR)/nlss_diffusion.shift.sdc $(PARTITION)/final.odb)
 	@mkdir -p $(ECO_PART)/logs $(ECO_PART)/reports
-	@$(call timed,$(part_eco_env) SDC=constraints/nlss_diffusion.shift.sdc STAGE_IN=$(PARTITION)/final.odb \
+	@$(call timed,$(part_eco_env) SDC=$(SDC_DIR)/nlss_diffusion.shift.sdc STAGE_IN=$(PARTITION)/final.odb \
 	  STAGE_OUT=$(ECO_PART)/1_scan_enable $(call layout,flow/lib/eco_scan_enable.tcl,$(ECO_PART)/logs/1_scan_enable.log) \
 	  > /dev/null,1_scan_enable,nlss_diffusion_eco)
 $(ECO_PART)/final.odb $(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.lef $(ECO_PART)/final.spef &: \
     $(backend_inputs) $(call hash,flow/lib/finish.tcl $(ECO_PART)/1_scan_enable.odb)
-	@$(call timed,$(part_eco_env) SDC=constraints/nlss_diffusion.func.sdc STAGE_IN=$(ECO_PART)/1_scan_enable.odb \
+	@$(call timed,$(part_eco_env) SDC=$(SDC_DIR)/nlss_diffusion.func.sdc STAGE_IN=$(ECO_PART)/1_scan_enable.odb \
 	  STAGE_OUT=$(ECO_PART)/final $(call layout,flow/lib/finish.tcl,$(ECO_PART)/logs/final.log) > /dev/null,final,nlss_diffusion_eco)
 $(ECO_PART)/final.gds: $(call hash,flow/lib/stream_gds.py $(ECO_PART)/final.def)
 	@$(call timed,DEF=$(ECO_PART)/final.def GDS_OUT=$@ TECH_LEF=$(TECH_LEF) LAYER_TECH=$(LAYER_MAP) \
@@ -319,39 +337,39 @@ $(ECO_TOP)/nlss_diffusion.lef: $(call hash,flow/nlss_top/abstract.tcl flow/nlss_
 
 # the top's check of levels reads the partition's whole run on the same layout, so that run comes first;
 # a run that does not pass still leaves its report for the top to judge
-$(BUILD)/signoff/nlss_diffusion/report.json: $(PARTITION)/final.def $(PARTITION)/final.gds \
+$(SIGNOFF_RUNS)/$(LEVEL_nlss_diffusion)/report.json: $(PARTITION)/final.def $(PARTITION)/final.gds \
     $(foreach corner,$(CORNERS),$(PARTITION)/final_$(corner).lib)
-	signoff run signoff/nlss_diffusion.toml -j $(THREADS) $(SIGNOFF_FLAGS) || test -f $@
+	signoff run signoff/$(LEVEL_nlss_diffusion).toml -j $(THREADS) $(SIGNOFF_FLAGS) || test -f $@
 
 # the whole sign-off of the top from a clean checkout; outside the landing gate, as the partition's.
 # SIGNOFF_FLAGS, given to both levels: --record renews their figures in the run table, --release applies
 # the release bars
-signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion signoff/nlss_top.bumps.toml \
-    $(BUILD)/signoff/nlss_diffusion/report.json
-	signoff run signoff/nlss_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-nlss_top: $(TOP)/final.def $(TOP)/final.gds views-final-nlss_diffusion $(BUMPS_nlss_top) \
+    $(SIGNOFF_RUNS)/$(LEVEL_nlss_diffusion)/report.json
+	signoff run signoff/$(LEVEL_nlss_top).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the whole sign-off of release 1.2's partition, and of its top, which reads the partition's run as the top's does
 .PHONY: signoff-nlss_diffusion_eco signoff-nlss_top_eco
 signoff-nlss_diffusion_eco: $(ECO_PART)/final.def $(ECO_PART)/final.gds views-final-nlss_diffusion_eco
 	signoff run signoff/nlss_diffusion_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-$(BUILD)/signoff/nlss_diffusion_eco/report.json: $(ECO_PART)/final.def $(ECO_PART)/final.gds \
+$(SIGNOFF_RUNS)/nlss_diffusion_eco/report.json: $(ECO_PART)/final.def $(ECO_PART)/final.gds \
     $(foreach corner,$(CORNERS),$(ECO_PART)/final_$(corner).lib)
 	signoff run signoff/nlss_diffusion_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || test -f $@
-signoff-nlss_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds views-final-nlss_diffusion_eco signoff/nlss_top.bumps.toml \
-    $(BUILD)/signoff/nlss_diffusion_eco/report.json $(ECO)/nlss_top.json
+signoff-nlss_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds views-final-nlss_diffusion_eco $(BUMPS_nlss_top) \
+    $(SIGNOFF_RUNS)/nlss_diffusion_eco/report.json $(ECO)/nlss_top.json
 	signoff run signoff/nlss_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # feed points of the top's grid at the bump array, for the sign-off configuration
 .PHONY: bumps-nlss_top
-bumps-nlss_top: signoff/nlss_top.bumps.toml
-signoff/nlss_top.bumps.toml: $(call hash,flow/nlss_top/bumps.tcl flow/nlss_top/setup.tcl $(BUILD)/nlss_top/2_floorplan.odb)
+bumps-nlss_top: $(BUMPS_nlss_top)
+$(BUMPS_nlss_top): $(call hash,flow/nlss_top/bumps.tcl flow/nlss_top/setup.tcl $(BUILD)/nlss_top/2_floorplan.odb)
 	DESIGN=nlss_top FLOW_DIR=flow STAGE_IN=$(BUILD)/nlss_top/2_floorplan.odb BUMPS_OUT=$@ \
 	  $(call layout,flow/nlss_top/bumps.tcl,$(BUILD)/nlss_top/logs/bumps.log) > /dev/null
 
 # the top's strip macros routed once: the placed top as it stands, and a trial with one line buffer
 # turned on its side (review row R2); each ends with the router's markers near every strip macro
 TRIALS := $(BUILD)/flow_top
-trial_stage = DESIGN=nlss_top FLOW_DIR=flow REPORTS=$(TRIALS)/$(1)/reports SDC=constraints/nlss_top.func.sdc \
+trial_stage = DESIGN=nlss_top FLOW_DIR=flow REPORTS=$(TRIALS)/$(1)/reports SDC=$(SDC_DIR)/nlss_top.func.sdc \
   NETLIST=$(BUILD)/nlss_top/1_synth.v STAGE_IN=$(3).odb STAGE_OUT=$(TRIALS)/$(1)/$(4) \
   MACRO_LIBS="$(call macro_libs,nlss_top) $(BLOCK_LIBS_nlss_top)" MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
   $(call layout,$(2),$(TRIALS)/$(1)/logs/$(4).log) > /dev/null
@@ -399,10 +417,10 @@ check-gating-nlss_top: $(BUILD)/nlss_top/1_synth.v $(BUILD)/nlss_diffusion/6_pla
 .PHONY: early early-nlss_diffusion early-nlss_top early-nlss_top_eco early-nlss_diffusion_eco
 early: early-nlss_diffusion early-nlss_top
 early-nlss_diffusion: $(BUILD)/nlss_diffusion/6_place.def
-	signoff run signoff/nlss_diffusion.toml --early $<
-early-nlss_top: $(BUILD)/nlss_top/6_place.def views-final-nlss_diffusion signoff/nlss_top.bumps.toml
-	signoff run signoff/nlss_top.toml --early $<
-early-nlss_top_eco: $(ECO_TOP)/final.def views-final-nlss_diffusion_eco signoff/nlss_top.bumps.toml $(ECO)/nlss_top.json
+	signoff run signoff/$(LEVEL_nlss_diffusion).toml --early $<
+early-nlss_top: $(BUILD)/nlss_top/6_place.def views-final-nlss_diffusion $(BUMPS_nlss_top)
+	signoff run signoff/$(LEVEL_nlss_top).toml --early $<
+early-nlss_top_eco: $(ECO_TOP)/final.def views-final-nlss_diffusion_eco $(BUMPS_nlss_top) $(ECO)/nlss_top.json
 	signoff run signoff/nlss_top_eco.toml --early $<
 early-nlss_diffusion_eco: $(ECO_PART)/final.def
 	signoff run signoff/nlss_diffusion_eco.toml --early $<
@@ -547,8 +565,8 @@ IDLE_POWER_LIMIT ?= 0.15
 BYPASS_POWER_LIMIT ?= 0.60
 DISABLED_MACRO_MW := 0.05
 ACTIVITY_COVERAGE := 0.95
-BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('designs/nlss_top.json'))['clocks'][0]['period_ns'])")
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlss_top.json'))['bench']['files']))")
+BENCH_PERIOD_NS ?= $(shell python3 -c "import json; print(json.load(open('designs/nlss_top.json'))['clocks'][0]['period_ns'])")
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlss_top.json'))['bench']['files']))")
 POWER_LIBS = $(subst _SS_,_TT_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)
 POWER_INPUTS := $(POWER)/inputs
 # step times beside the run's own results
@@ -607,9 +625,9 @@ $(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call
 	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,$(POWER_TIMES)) ) \
 	  || { grep '^FAIL' $(@D)/window.log || echo "FAIL power $*: see $(@D)/window.log"; exit 1; }
 $(POWER)/bypass/activity.txt: $(call hash,$(addprefix tests/cases/$(POWER_CASE_bypass)/,count.hex passes.hex input.hex output.hex))
-$(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl constraints/nlss_top.func.sdc)
+$(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl $(SDC_DIR)/nlss_top.func.sdc)
 	@( $(call timed,LIBS="$(POWER_LIBS)" NETLISTS="$(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v" TOP=nlss_top \
-	  SDC=constraints/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
+	  SDC=$(SDC_DIR)/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
 	  SPEF_TOP=$(call power_spef,nlss_top) SPEF_PARTITION=$(call power_spef,nlss_diffusion) ACTIVITY=$< RESULT=$@ \
 	  $(call sta_batch,scripts/power_report.tcl) > $(@D)/power.log 2>&1,power_$*,$(POWER_TIMES)) ) \
 	  || { echo "FAIL power $*: no power report, see $(@D)/power.log"; exit 1; }
@@ -618,7 +636,7 @@ $(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_FOLDER_$(run))/power.txt)
 	@$(PYTHON) scripts/check_power.py --workload $(POWER_FOLDER_workload) --idle $(POWER_FOLDER_idle) \
 	  --bypass $(POWER_FOLDER_bypass) --bypass-case tests/cases/$(POWER_CASE_bypass) \
-	  --bypass-window $(POWER_WINDOW_bypass) --limits signoff/nlss_top.limits.toml \
+	  --bypass-window $(POWER_WINDOW_bypass) --limits $(LIMITS_nlss_top) \
 	  --disabled-mw $(DISABLED_MACRO_MW) --idle-limit $(IDLE_POWER_LIMIT) --bypass-limit $(BYPASS_POWER_LIMIT) \
 	  --coverage $(ACTIVITY_COVERAGE) --netlists $(POWER_INPUTS)/netlists.txt --basis "$(POWER_BASIS)"
 
@@ -697,10 +715,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 corner_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
   $(if $(filter nlss_top,$(MODULE_$(1))),$(PARTITION_OF_$(1))/final_$(2).lib)
 define handoff_constraints_rules
-$(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl constraints/$(MODULE_$(1)).$(2).sdc $(BUILD)/$(1)/final.odb \
+$(BUILD)/$(1)/handoff.$(2).sdc: $(call hash,flow/lib/constraints.tcl $(SDC_DIR)/$(MODULE_$(1)).$(2).sdc $(BUILD)/$(1)/final.odb \
     $(BUILD)/$(1)/handoff.spef $(if $(filter nlss_top,$(MODULE_$(1))),$(foreach corner,$(CORNERS),$(PARTITION_OF_$(1))/final_$(corner).lib)) \
     tools/tools.mk)
-	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=constraints/$(MODULE_$(1)).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
+	@$$(call timed,STAGE_IN=$(BUILD)/$(1)/final.odb SDC=$(SDC_DIR)/$(MODULE_$(1)).$(2).sdc SPEF=$(BUILD)/$(1)/handoff.spef SDC_OUT=$$@ \
 	  SLOW_LIBS="$$(call corner_libs,$(1),slow)" TYPICAL_LIBS="$$(call corner_libs,$(1),typical)" \
 	  FAST_LIBS="$$(call corner_libs,$(1),fast)" \
 	  $$(call layout,flow/lib/constraints.tcl,$(BUILD)/$(1)/logs/handoff_$(2)_sdc.log) > /dev/null,handoff_$(2)_sdc,$(1))
@@ -709,8 +727,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_
 
 # timing views of the routed top, made as the partition's are: one corner a session, from its functional
 # constraints without the input drivers, with its extracted wires and the partition's view of that corner
-$(TOP)/model.sdc: $(call hash,constraints/nlss_top.func.sdc)
-	grep -v set_driving_cell constraints/nlss_top.func.sdc > $@
+$(TOP)/model.sdc: $(call hash,$(SDC_DIR)/nlss_top.func.sdc)
+	grep -v set_driving_cell $(SDC_DIR)/nlss_top.func.sdc > $@
 define top_view_rules
 $(2)/final_$(1).lib: $(call hash,flow/lib/block_model.tcl flow/lib/libraries.tcl $(2)/final.odb $(2)/handoff.spef \
     $(TOP)/model.sdc $(PARTITION_OF_$(2))/final_$(1).lib tools/tools.mk)
@@ -744,7 +762,7 @@ handoff_result = mkdir -p $(HANDOFF_CHECKS); ( $(call timed,$(call verdict,$(1),
 handoff_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
   $(if $(filter nlss_top,$(MODULE_$(1))),$(HANDOFF)/$(HANDOFF_PARTITION_OF_$(1))/nlss_diffusion_$(2).lib)
 handoff_file = $(HANDOFF)/$(1)/$(MODULE_$(1))$(2)
-handoff_sdc = $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.$(3).sdc),constraints/$(MODULE_$(1)).$(3).sdc)
+handoff_sdc = $(if $(filter netlist,$(2)),$(call handoff_file,$(1),.$(3).sdc),$(SDC_DIR)/$(MODULE_$(1)).$(3).sdc)
 handoff_timing = LEVEL=$(MODULE_$(1)) LABEL=$(1) KIND=$(2) MODE=$(3) CORNER=$(corner_code_$(4)) \
   LIBS="$(call handoff_libs,$(1),$(4))" NETLIST=$(call handoff_file,$(1),.v) SPEF=$(call handoff_file,$(1),.spef) \
   SDC=$(call handoff_sdc,$(1),$(2),$(3)) VIEW=$(call handoff_file,$(1),_$(4).lib) WRAPPER=$(HANDOFF_CHECKS)/$(1)_view_$(4).v \
@@ -758,7 +776,7 @@ HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),
 # each top's slow view is compared with that top's sign-off at these ports
 HANDOFF_PORTS := s_axis_tdata[0] m_axis_tready cand_ready s_axil_awaddr[7] m_axis_tdata[0] cand_data[0] m_axis_tvalid \
   s_axil_rdata[0]
-handoff_signoff = $(BUILD)/signoff/$(1)/timing/func/SS
+handoff_signoff = $(SIGNOFF_RUNS)/$(1)/timing/func/SS
 handoff_ports = $(if $(filter nlss_top_view_func_slow nlss_top_eco_view_func_slow,$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
 
 define handoff_timing_rules
@@ -841,7 +859,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 # netlists and each corner's wires are those that the whole sign-off runs wrote from the final layouts;
 # FLAT_RUNS names another folder of such runs
 FLAT := $(BUILD)/flat
-FLAT_RUNS ?= $(BUILD)/signoff
+FLAT_RUNS ?= $(SIGNOFF_RUNS)
 FLAT_TOP_RUN ?= nlss_top
 FLAT_PARTITION_RUN ?= nlss_diffusion
 FLAT_NETLISTS = $(FLAT_RUNS)/$(FLAT_TOP_RUN)/layout/final.v $(FLAT_RUNS)/$(FLAT_PARTITION_RUN)/layout/final.v
@@ -853,7 +871,7 @@ flat_inputs = $(FLAT_NETLISTS) scripts/flat_timing.tcl
 flat_env = CHECK=$(1) MODE=$(2) CORNER=$(corner_code_$(3)) CLOCK=clk SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   LIBS="$(subst _SS_,_$(corner_code_$(3))_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top)" \
   NETLISTS="$(FLAT_NETLISTS)" TOP=nlss_top PARTITION=nlss_diffusion SPEF_TOP=$(call flat_spef,$(FLAT_TOP_RUN),$(3)) \
-  SPEF_PARTITION=$(call flat_spef,$(FLAT_PARTITION_RUN),$(3)) SDC=constraints/nlss_top.$(2).sdc
+  SPEF_PARTITION=$(call flat_spef,$(FLAT_PARTITION_RUN),$(3)) SDC=$(SDC_DIR)/nlss_top.$(2).sdc
 
 # one session: $(call flat_run,CHECK,MODE,CORNER,NAME,INPUTS), where INPUTS replaces any of the inputs above
 flat_run = $(call flat_env,$(1),$(2),$(3)) $(5) $(call layout,scripts/flat_timing.tcl,$(FLAT)/logs/$(4).log)
@@ -866,7 +884,7 @@ check-flat-skew: $(foreach corner,$(FLAT_CORNERS),check-flat-skew-$(corner))
 # setup and hold of every mode at both corners
 define flat_timing_rules
 .PHONY: check-flat-timing-$(1)-$(2)
-check-flat-timing-$(1)-$(2): $(flat_inputs) constraints/nlss_top.$(1).sdc
+check-flat-timing-$(1)-$(2): $(flat_inputs) $(SDC_DIR)/nlss_top.$(1).sdc
 	@mkdir -p $(FLAT)/logs
 	@$$(call timed,$$(call verdict,$$(call flat_run,timing,$(1),$(2),timing_$(1)_$(2)),$(FLAT)/timing_$(1)_$(2).log,flat timing $(1) $(corner_code_$(2))),timing_$(1)_$(2),flat)
 endef
@@ -875,7 +893,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # skew of the core clock over the registers of both levels, in the functional mode
 define flat_skew_rules
 .PHONY: check-flat-skew-$(1)
-check-flat-skew-$(1): $(flat_inputs) constraints/nlss_top.func.sdc
+check-flat-skew-$(1): $(flat_inputs) $(SDC_DIR)/nlss_top.func.sdc
 	@mkdir -p $(FLAT)/logs
 	@$$(call timed,$$(call verdict,$$(call flat_run,skew,func,$(1),skew_$(1)),$(FLAT)/skew_$(1).log,flat skew clk $(corner_code_$(1))),skew_$(1),flat)
 endef
@@ -907,19 +925,19 @@ IR_PARTITION ?= $(BUILD)/nlss_diffusion
 IR_BLOCK_LEFS ?= $(BLOCK_LEFS_nlss_top)
 IR_POWER ?= $(BUILD)/power_final
 IR_ACTIVITY ?= $(IR_POWER)/workload/activity.txt
-IR_BUMPS ?= signoff/nlss_top.bumps.toml
+IR_BUMPS ?= $(BUMPS_nlss_top)
 IR_BAD_BUMPS := tests/cases/ir/single_bump.toml
 IR_SCALE := 1.25
 IR_LIMIT_PCT := 3
 ir_run = $(PYTHON) scripts/ir_combined.py --folder $(1) --bumps $(2) --activity $(IR_ACTIVITY) \
   --coverage $(ACTIVITY_COVERAGE) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --tech-lef $(TECH_LEF) \
   --stdcell-libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" --partition-master nlss_diffusion \
-  --top-def $(IR_TOP)/final.def --top-spef $(IR_TOP)/final.spef --top-sdc constraints/nlss_top.func.sdc \
+  --top-def $(IR_TOP)/final.def --top-spef $(IR_TOP)/final.spef --top-sdc $(SDC_DIR)/nlss_top.func.sdc \
   --top-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(IR_BLOCK_LEFS)" \
-  --top-libs "$(call macro_libs,nlss_top)" --top-limits signoff/nlss_top.limits.toml \
+  --top-libs "$(call macro_libs,nlss_top)" --top-limits $(LIMITS_nlss_top) \
   --partition-def $(IR_PARTITION)/final.def --partition-spef $(IR_PARTITION)/final.spef \
-  --partition-sdc constraints/nlss_diffusion.func.sdc --partition-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" \
-  --partition-libs "$(call macro_libs,nlss_diffusion)" --partition-limits signoff/nlss_diffusion.limits.toml \
+  --partition-sdc $(SDC_DIR)/nlss_diffusion.func.sdc --partition-lefs "$(STDCELL_LEFS) $(call macro_lefs,nlss_diffusion)" \
+  --partition-libs "$(call macro_libs,nlss_diffusion)" --partition-limits $(LIMITS_nlss_diffusion) \
   --openroad "$(call openroad_batch,)"
 
 .PHONY: check-ir check-ir-bad
@@ -948,12 +966,12 @@ REPORT_BAD_UNITS := tests/cases/reports/units_unparsed.txt
 
 .PRECIOUS: $(REPORTS_WORK)/%/units.txt
 $(REPORTS_WORK)/%/units.txt: $(REPORTS_POWER)/%/activity.txt $(REPORTS_POWER)/%/power.txt \
-  $(call hash,scripts/power_units.tcl scripts/power_report.tcl constraints/nlss_top.func.sdc)
+  $(call hash,scripts/power_units.tcl scripts/power_report.tcl $(SDC_DIR)/nlss_top.func.sdc)
 	@mkdir -p $(@D)
 	@( $(call timed,LIBS="$(POWER_LIBS)" TOP=nlss_top PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
 	  NETLISTS="$(REPORTS_POWER)/inputs/nlss_top.v $(REPORTS_POWER)/inputs/nlss_diffusion.v" \
 	  SPEF_TOP=$(REPORTS_POWER)/inputs/nlss_top.spef SPEF_PARTITION=$(REPORTS_POWER)/inputs/nlss_diffusion.spef \
-	  SDC=constraints/nlss_top.func.sdc ACTIVITY=$< RESULT=$(@D)/power.txt UNITS=$@.new \
+	  SDC=$(SDC_DIR)/nlss_top.func.sdc ACTIVITY=$< RESULT=$(@D)/power.txt UNITS=$@.new \
 	  $(call sta_batch,scripts/power_units.tcl) > $(@D)/units.log 2>&1 && mv $@.new $@,units_$*,reports) ) \
 	  || { echo "FAIL report power: no units of the $* run, see $(@D)/units.log"; exit 1; }
 
@@ -966,7 +984,7 @@ report_run = --run $(word 1,$(subst :, ,$(2))) $(word 2,$(subst :, ,$(2))) \
   $(if $(filter full:%,$(2)),$(1),$(REPORTS_WORK)/$(word 2,$(subst :, ,$(2)))/units.txt) \
   $(REPORTS_WORK)/$(word 2,$(subst :, ,$(2)))/power.txt $(REPORTS_POWER)/$(word 2,$(subst :, ,$(2)))/power.txt.json
 report_power = $(PYTHON) scripts/report_power.py $(foreach run,$(REPORT_RUNS),$(call report_run,$(1),$(run))) \
-  --rtl $(lastword $(RTL_nlss_top)) --partition-master nlss_diffusion --limits signoff/nlss_top.limits.toml \
+  --rtl $(lastword $(RTL_nlss_top)) --partition-master nlss_diffusion --limits $(LIMITS_nlss_top) \
   --disabled-mw $(DISABLED_MACRO_MW) --bypass-case tests/cases/$(POWER_CASE_bypass) \
   --bypass-window $(POWER_WINDOW_bypass) --libs "$(subst _SS_,_TT_,$(STDCELL_LIBS))" \
   --clock clk --netlists $(REPORTS_POWER)/inputs/netlists.txt --idle-limit $(IDLE_POWER_LIMIT) \
@@ -1024,13 +1042,13 @@ hold-classes: $(HOLD)/nlss_diffusion.csv $(HOLD)/nlss_top.csv
 $(HOLD)/nlss_diffusion.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes.tcl $(PARTITION)/final.odb $(PARTITION)/final.spef)
 	@mkdir -p $(HOLD)
 	@DESIGN=nlss_diffusion FLOW_DIR=flow LIBS="$(call hold_libs,nlss_diffusion)" DB=$(PARTITION)/final.odb \
-	  SDC=constraints/nlss_diffusion.func.sdc SPEF=$(PARTITION)/final.spef OUT=$@ \
+	  SDC=$(SDC_DIR)/nlss_diffusion.func.sdc SPEF=$(PARTITION)/final.spef OUT=$@ \
 	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_diffusion.log) | grep -A20 '^class'
 $(HOLD)/nlss_top.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes.tcl $(TOP)/final.odb $(TOP)/final.spef \
     $(PARTITION)/final_fast.lib)
 	@mkdir -p $(HOLD)
 	@DESIGN=nlss_top FLOW_DIR=flow LIBS="$(call hold_libs,nlss_top) $(PARTITION)/final_fast.lib" DB=$(TOP)/final.odb \
-	  SDC=constraints/nlss_top.func.sdc SPEF=$(TOP)/final.spef PARTITION_MASTER=nlss_diffusion OUT=$@ \
+	  SDC=$(SDC_DIR)/nlss_top.func.sdc SPEF=$(TOP)/final.spef PARTITION_MASTER=nlss_diffusion OUT=$@ \
 	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_top.log) | grep -A20 '^class'
 
 # the partition alone on an even and an odd frame, both streams always ready, held to the latency limit

@@ -1,5 +1,3 @@
-design = "designs/nlss_diffusion.json"
-
 # port budgets as the specification derives them from the top's, section "Partition port budgets"
 [[timing.port]]
 name = "cfg_*"
@@ -26,14 +24,6 @@ input_ns = [0.0, 4.0]               # scan shift, 40% of the shift period
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
-
-[[mode]]
-name = "func"
-sdc = ["constraints/nlss_diffusion.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nlss_diffusion.shift.sdc"]
 
 # the line buffers, and the top's macros that the bench runs around the partition
 [[macro]]

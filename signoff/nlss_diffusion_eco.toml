@@ -1,5 +1,6 @@
 include = ["signoff/nlss_diffusion.limits.toml", "signoff/nlss_diffusion.shared.toml"]
 name = "nlss_diffusion_eco"
+design = "designs/nlss_diffusion.json"
 
 # release 1.2: the routed partition of release 1.0 with a port buffer on scan_en and hold repaired on the
 # enable's tree in the shift mode; the RTL and the synthesized netlist are those of release 1.0
@@ -7,6 +8,14 @@ name = "nlss_diffusion_eco"
 synth = "build/nlss_diffusion/1_synth.v"
 def = "build/nlss_diffusion_eco/final.def"
 gds = "build/nlss_diffusion_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlss_diffusion.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlss_diffusion.shift.sdc"]
 
 # netlist is left out, since the buffers are new cells on the enable's tree, which logic allows; base layers,
 # since they take free sites; the layers below M6, since the enable's nets are routed again on M1 to M5

@@ -22,14 +22,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
-[[mode]]
-name = "func"
-sdc = ["constraints/nlss_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nlss_top.shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -6,6 +6,14 @@ synth = "build/nlss_top/1_synth.v"
 def = "build/nlss_top/final.def"
 gds = "build/nlss_top/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/nlss_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlss_top.shift.sdc"]
+
 # timing views of the partition: final, or 6_place for a trial against the placed partition
 [vars]
 partition = "final"

@@ -9,6 +9,14 @@ synth = "build/nlss_top_eco/1_synth.v"
 def = "build/nlss_top_eco/final.def"
 gds = "build/nlss_top_eco/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/nlss_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlss_top.shift.sdc"]
+
 # release 1.2's partition: the ECO on 1.0's routed partition, its abstract made as 1.0's, its timing views, and
 # its own whole run for the check of levels
 [[macro]]

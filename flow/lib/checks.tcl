@@ -1,7 +1,11 @@
 # constraints read so that a name matching nothing stops the stage
-proc read_sdc_strictly {file} {
+proc read_sdc_strictly {file {mode ""}} {
   utl::teeStringBegin
-  read_sdc $file
+  if {$mode eq ""} {
+    read_sdc $file
+  } else {
+    read_sdc -mode $mode $file
+  }
   set messages [utl::teeStringEnd]
   set misses [regexp -all -line {^\[WARNING STA-[0-9]+\] .*(not found|no valid objects).*$} $messages]
   if {$misses > 0} {

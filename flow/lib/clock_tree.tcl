@@ -11,7 +11,7 @@ global_connect
 
 # port budgets count from the mean clock arrival from here on
 set ::clock_tree_built 1
-read_sdc_strictly $::env(SDC)
+read_constraints
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "clock: mean arrival %.1f ps at the %s corner" [mean_clock_arrival clk $corner] $corner]
@@ -23,6 +23,7 @@ report_worst_slack -min
 
 # setup with the logic kept as synthesized; hold waits for the extracted wires of the route stage
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_hold_at clock 0
 detailed_placement
 global_connect
 check_placement -verbose

@@ -11,3 +11,5 @@ if {[info exists ::env(FAST_MACRO_LIBS)]} {
 foreach library [concat $::env(FAST_STDCELL_LIBS) $fast_macro_libs] {
   read_liberty -corner fast $library
 }
+set scene_libraries [list slow [concat $::env(STDCELL_LIBS) $::env(MACRO_LIBS)] \
+  fast [concat $::env(FAST_STDCELL_LIBS) $fast_macro_libs]]

@@ -1,10 +1,12 @@
 source $::env(FLOW_DIR)/lib/libraries.tcl
 read_db $::env(STAGE_IN)
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+set scene_libraries [list slow [concat $::env(STDCELL_LIBS) $::env(MACRO_LIBS)]]
 source $::env(FLOW_DIR)/lib/timing.tcl
 
 # a buffer at every port, then slew, load and fanout
 buffer_ports
+buffer_shift_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -15,6 +17,8 @@ if {[info exists setup_repair] && $setup_repair} {
   repair_timing -setup -skip_pin_swap
   detailed_placement
 }
+repair_hold_at place 0
+detailed_placement
 check_placement -verbose
 check_macros
 check_supplies

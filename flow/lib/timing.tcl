@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/checks.tcl
-read_sdc_strictly $::env(SDC)
+source $::env(FLOW_DIR)/lib/modes.tcl
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the platform gives M8 and M9 no resistance, which stops the drop analysis; values of the extraction rules

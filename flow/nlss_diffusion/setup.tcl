@@ -38,3 +38,8 @@ set scan_flop_prefix SDFH
 # hold kept on the extracted wires; flat timing reads hold inside the partition a few ps worse than alone,
 # since the top drives its clock pin
 set routed_hold_margin 8
+
+# a speed grade's own settings, read after the level's
+if {[info exists ::env(GRADE_FLOW)]} {
+  source $::env(GRADE_FLOW)/$::env(DESIGN).tcl
+}

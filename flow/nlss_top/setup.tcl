@@ -70,3 +70,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # hold kept on the extracted wires
 set routed_hold_margin 5
+
+# a speed grade's own settings, read after the level's
+if {[info exists ::env(GRADE_FLOW)]} {
+  source $::env(GRADE_FLOW)/$::env(DESIGN).tcl
+}
