@@ -10,6 +10,7 @@ LEVEL_nlss_top := nlss_top
 LIMITS_nlss_diffusion := signoff/nlss_diffusion.limits.toml
 LIMITS_nlss_top := signoff/nlss_top.limits.toml
 BUMPS_nlss_top := signoff/nlss_top.bumps.toml
+IMAGE_TAG :=
 
 # a speed grade: make GRADE=1200 TARGET builds the same stages in a folder of its own, with the grade's sources,
 # constraints, layout settings and configurations
@@ -413,6 +414,12 @@ check-gating-nlss_top: $(BUILD)/nlss_top/1_synth.v $(BUILD)/nlss_diffusion/6_pla
 	$(call check_env,nlss_top,netlist,,$(BUILD)/nlss_top/1_synth.v,$(BUILD)/nlss_diffusion/6_place.lef) \
 	  $(call openroad_batch,scripts/check_floorplan.tcl)
 
+# the placement targets of both levels on their final layouts
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/nlss_diffusion/final.def $(BUILD)/nlss_top/final.def $(BLOCK_LEFS_nlss_top)
+	$(call check_env,nlss_diffusion,placed,final) $(call openroad_batch,scripts/check_floorplan.tcl)
+	$(call check_env,nlss_top,placed,final,,$(BLOCK_LEFS_nlss_top)) $(call openroad_batch,scripts/check_floorplan.tcl)
+
 # sign-off's early checks: constraints and taps on each placed level, the top with the routed partition's views
 .PHONY: early early-nlss_diffusion early-nlss_top early-nlss_top_eco early-nlss_diffusion_eco
 early: early-nlss_diffusion early-nlss_top
@@ -426,21 +433,21 @@ early-nlss_diffusion_eco: $(ECO_PART)/final.def
 	signoff run signoff/nlss_diffusion_eco.toml --early $<
 
 # pictures of the placed levels, in eight colors to keep the files small
-images: doc/images/nlss_diffusion_placed.png doc/images/nlss_top_placed.png doc/images/nlss_diffusion_routed.png \
-  doc/images/nlss_top_routed.png
-doc/images/nlss_diffusion_placed.png: $(BUILD)/nlss_diffusion/6_place.def $(call hash,scripts/layout_image.tcl)
+images: doc/images/nlss_diffusion$(IMAGE_TAG)_placed.png doc/images/nlss_top$(IMAGE_TAG)_placed.png doc/images/nlss_diffusion$(IMAGE_TAG)_routed.png \
+  doc/images/nlss_top$(IMAGE_TAG)_routed.png
+doc/images/nlss_diffusion$(IMAGE_TAG)_placed.png: $(BUILD)/nlss_diffusion/6_place.def $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_diffusion/placed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
 	  $(call openroad_gui,scripts/layout_image.tcl) > $(BUILD)/nlss_diffusion/logs/image.log 2>&1
 	magick $(BUILD)/nlss_diffusion/placed.png -colors 8 -strip $@
-doc/images/nlss_diffusion_routed.png: $(PARTITION)/final.def $(call hash,scripts/routed_image.tcl)
+doc/images/nlss_diffusion$(IMAGE_TAG)_routed.png: $(PARTITION)/final.def $(call hash,scripts/routed_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(PARTITION)/routed.png RESOLUTION=0.25 MACRO_LEFS="$(call macro_lefs,nlss_diffusion)" \
 	  $(call openroad_gui,scripts/routed_image.tcl) > $(PARTITION)/logs/routed_image.log 2>&1
 	magick $(PARTITION)/routed.png -colors 8 -strip $@
-doc/images/nlss_top_routed.png: $(TOP)/final.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/routed_image.tcl)
+doc/images/nlss_top$(IMAGE_TAG)_routed.png: $(TOP)/final.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/routed_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(TOP)/routed.png RESOLUTION=0.5 MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
 	  $(call openroad_gui,scripts/routed_image.tcl) > $(TOP)/logs/routed_image.log 2>&1
 	magick $(TOP)/routed.png -colors 8 -strip $@
-doc/images/nlss_top_placed.png: $(BUILD)/nlss_top/6_place.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/layout_image.tcl)
+doc/images/nlss_top$(IMAGE_TAG)_placed.png: $(BUILD)/nlss_top/6_place.def $(BLOCK_LEFS_nlss_top) $(call hash,scripts/layout_image.tcl)
 	DEF=$< IMAGE=$(CURDIR)/$(BUILD)/nlss_top/placed.png RESOLUTION=0.25 \
 	  MACRO_LEFS="$(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top)" \
 	  $(call openroad_gui,scripts/layout_image.tcl) > $(BUILD)/nlss_top/logs/image.log 2>&1
@@ -860,8 +867,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_RESULTS)
 # FLAT_RUNS names another folder of such runs
 FLAT := $(BUILD)/flat
 FLAT_RUNS ?= $(SIGNOFF_RUNS)
-FLAT_TOP_RUN ?= nlss_top
-FLAT_PARTITION_RUN ?= nlss_diffusion
+FLAT_TOP_RUN ?= $(LEVEL_nlss_top)
+FLAT_PARTITION_RUN ?= $(LEVEL_nlss_diffusion)
 FLAT_NETLISTS = $(FLAT_RUNS)/$(FLAT_TOP_RUN)/layout/final.v $(FLAT_RUNS)/$(FLAT_PARTITION_RUN)/layout/final.v
 flat_spef = $(FLAT_RUNS)/$(1)/parasitics/$(corner_code_$(2)).spef
 FLAT_MODES := func shift

@@ -7,6 +7,7 @@ LEVEL_nlss_top := nlss_top_1200
 LIMITS_nlss_diffusion := signoff/nlss_diffusion_1200.limits.toml
 LIMITS_nlss_top := signoff/nlss_top_1200.limits.toml
 GRADE_PERIODS := clk=0.8333 reg_clk=1.6666
+IMAGE_TAG := _1200
 
 # the grade's changes of the RTL, applied in name order after release 1.1's patch
 GRADE_SRC := $(BUILD)/src

@@ -56,11 +56,13 @@ passed() {
 # a whole sign-off run of one level, passed only with its verdict SIGNOFF PASS; OPEN, where every failure
 # stands on the pending list, is told apart and does not pass either
 whole_run() {
-  rm -f "build/signoff/$2/report.json"
-  make "$1"
+  local level=$1
+  shift
+  rm -f "build/signoff/$level/report.json"
+  make "$@"
   local verdict=$(/usr/bin/python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
-    "build/signoff/$2/report.json")
-  echo "verdict $2: ${verdict:-none}"
+    "build/signoff/$level/report.json")
+  echo "verdict $level: ${verdict:-none}"
   [ "$verdict" = PASS ] && return 0
   [ "$verdict" = OPEN ] && return 3
   return 1
@@ -85,6 +87,11 @@ start_step eco_layout after layouts make eco-src final-nlss_top_eco final-nlss_d
   views-final-nlss_diffusion_eco gds-nlss_top_eco build/checks/cells/stamp
 wait_for eco_layout
 
+# the 1.2 GHz grade's levels through their streams and views, laid out anew from its copy of the sources
+start_step grade_layouts make GRADE=1200 final-nlss_diffusion gds-nlss_diffusion views-final-nlss_diffusion final-nlss_top \
+  gds-nlss_top
+wait_for grade_layouts
+
 # the power runs of releases 1.0 and 1.2, three netlist simulations each, side by side on one thread each;
 # the netlist checks and hold classes beside them
 start_step power after layouts make -j 3 THREADS=1 CHECK_STAGE=final POWER=build/power_final check-power
@@ -95,13 +102,18 @@ start_step threshold after layouts make CHECK_STAGE=final check-vt
 start_step threshold_eco after eco_layout make check-vt-eco
 start_step floorplan_eco after eco_layout make check-floorplan-nlss_top_eco check-floorplan-nlss_diffusion_eco
 start_step hold_classes after layouts make hold-classes
+start_step grade_power after grade_layouts make GRADE=1200 -j 3 THREADS=1 CHECK_STAGE=final POWER=build/g1200/power_final \
+  check-power
+start_step grade_checks after grade_layouts make GRADE=1200 CHECK_STAGE=final CHECKS=build/g1200/checks_final \
+  check-scan-nlss_diffusion check-scan-nlss_top check-vt check-floorplan-final check-xprop check-gating check-latency
 
 # the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports
-start_step signoff_partition after layouts whole_run signoff-nlss_diffusion nlss_diffusion
-start_step signoff_partition_eco after eco_layout whole_run signoff-nlss_diffusion_eco nlss_diffusion_eco
-wait_for signoff_partition signoff_partition_eco
-start_step signoff_top after layouts whole_run signoff-nlss_top nlss_top
-start_step signoff_eco after eco_layout whole_run signoff-nlss_top_eco nlss_top_eco
+start_step signoff_partition after layouts whole_run nlss_diffusion signoff-nlss_diffusion
+start_step signoff_partition_eco after eco_layout whole_run nlss_diffusion_eco signoff-nlss_diffusion_eco
+start_step signoff_grade_partition after grade_layouts whole_run nlss_diffusion_1200 GRADE=1200 signoff-nlss_diffusion
+wait_for signoff_partition signoff_partition_eco signoff_grade_partition
+start_step signoff_top after layouts whole_run nlss_top signoff-nlss_top
+start_step signoff_eco after eco_layout whole_run nlss_top_eco signoff-nlss_top_eco
 
 # flat timing and skew of each top with the partition, from the whole runs' netlists and wires
 wait_for signoff_top
@@ -111,14 +123,23 @@ start_step flat_shift make check-flat-timing-shift-slow check-flat-timing-shift-
 wait_for signoff_eco
 start_step flat_eco make check-flat-eco
 
+# the grade's top after the releases' tops, since three at once would not fit the machine's memory, then its
+# flat timing in both modes and skew
+start_step signoff_grade_top after grade_layouts whole_run nlss_top_1200 GRADE=1200 signoff-nlss_top
+wait_for signoff_grade_top
+start_step grade_flat make GRADE=1200 check-flat-timing check-flat-skew
+
 # the combined drop of each top, which takes its power runs' activity of the workload
 wait_for power power_eco
 start_step ir_combined after power make check-ir check-ir-bad
 start_step ir_combined_eco after power_eco make check-ir-eco
+wait_for grade_power
+start_step grade_ir after grade_power make GRADE=1200 check-ir
 
 # hand-off views of releases 1.0 and 1.2, each read back, and the IR and power reports, with their checksums; the
 # reports' generators must fail on bad inputs
-wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes
+wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes \
+  grade_checks grade_flat grade_ir
 start_step handoff make handoff
 wait_for handoff
 start_step reports_bad after handoff make reports-bad

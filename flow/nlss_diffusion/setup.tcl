@@ -41,5 +41,5 @@ set routed_hold_margin 8
 
 # a speed grade's own settings, read after the level's
 if {[info exists ::env(GRADE_FLOW)]} {
-  source $::env(GRADE_FLOW)/$::env(DESIGN).tcl
+  source $::env(GRADE_FLOW)/nlss_diffusion.tcl
 }

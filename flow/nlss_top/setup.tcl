@@ -73,5 +73,5 @@ set routed_hold_margin 5
 
 # a speed grade's own settings, read after the level's
 if {[info exists ::env(GRADE_FLOW)]} {
-  source $::env(GRADE_FLOW)/$::env(DESIGN).tcl
+  source $::env(GRADE_FLOW)/nlss_top.tcl
 }
