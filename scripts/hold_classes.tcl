@@ -135,7 +135,9 @@ dict for {class rows} $classes {
     }
   }
   set terms [lmap column {8 9 10 12} { median [lmap row $rows { expr {[string is double -strict [lindex $row $column]] ? [lindex $row $column] : [continue]} }] }]
-  puts [format "%-36s %6d %7d %8.1f %8.1f %7.1f %7.1f %7.1f %6.1f" $class [llength $rows] $buffers \
-    [expr {[llength $without] ? [tcl::mathfunc::min {*}$without] : "nan"}] [median $without] {*}$terms]
+  set figures [lmap value [concat [expr {[llength $without] ? [tcl::mathfunc::min {*}$without] : "-"}] [median $without] $terms] {
+    expr {[string is double -strict $value] && $value ne "nan" ? [format %.1f $value] : "-"}
+  }]
+  puts [format "%-36s %6d %7d %8s %8s %7s %7s %7s %6s" $class [llength $rows] $buffers {*}$figures]
 }
 puts "PASS $label: [llength $hold_names] hold buffers in [llength $before] trees, see $::env(OUT)"
