@@ -454,6 +454,51 @@ files made the run.
      - equal to rel5
      - release notes of 1.2
 
+   * - gp1
+     - 9b62ffc
+     - ``nlss_diffusion_1200``
+     - detailed placement of the grade's first netlist at 833.3 ps
+     - +12.4
+     - 0
+     - +4.9
+     - none
+     - not routed
+     - 7,119 um2, 57%; starting utilization 53.487%
+     - `1.2 GHz grade: first placement`_
+   * - gt1
+     - 9b62ffc
+     - ``nlss_top_1200``
+     - detailed placement of the grade's first netlist at 833.3 ps, with gp1's routed partition
+     - +1.1
+     - 0
+     - +19.5
+     - none
+     - not routed
+     - 58,461 um2, 75%
+     - `1.2 GHz grade: first placement`_
+   * - gs1
+     - 9b62ffc
+     - ``nlss_diffusion_1200``
+     - whole sign-off run with ``--record``: SIGNOFF PASS, 27 checks passed
+     - +31.2
+     - 0
+     - +10.1 (shift +10.1)
+     - none
+     - 0
+     - 18,588 cells, 57.8%
+     - `1.2 GHz grade: first sign-off`_
+   * - gs2
+     - 9b62ffc
+     - ``nlss_top_1200``
+     - whole sign-off run with ``--record``: SIGNOFF PASS, 29 checks passed
+     - +40.2
+     - 0
+     - +7.3 (shift +7.3)
+     - none
+     - 0
+     - 15,914 cells, 74.9%
+     - `1.2 GHz grade: first sign-off`_
+
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
 .. include:: nlss_top_first_placement.rst
@@ -467,3 +512,5 @@ files made the run.
 .. include:: bypass_steady_power.rst
 .. include:: nlss_top_eco.rst
 .. include:: nlss_diffusion_eco.rst
+.. include:: grade_1200_first_placement.rst
+.. include:: grade_1200_first_signoff.rst
