@@ -429,3 +429,96 @@ shift mode and of release 1.1's ECO.
        descriptors queued names both registers.
      - open: no bench run queues a detector pass over a register-port
        reset
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (architecture, section "Speed grade 1.2 GHz")
+came with three findings, G1 to G3. It was then reviewed once more, before
+any change of the grade's RTL, by a reader who had no part in it, across
+ordinary operation, mode changes and budgets. That review recomputed these
+budgets from the project's runs and found them sound: the worst flat path's
+shortfall of 23.8 ps (888.9 - 31.82 - 833.3, rel5), the port budgets inside
+the top (408.3, 458.3 and 741.6 ps) and the partition (308.3 ps for ``cfg_*``
+and ``rst_n``), the window of 41.7 ps for port registers, macro power of 3.733
+and 1.600 mW, full load of about 166.5 mW, the drop shares (top 1.87% against
+2.0%, partition 0.28% against 0.4%, combined 2.59% against 3%), the cell
+ceilings, a pass of 204,933 cycles with every spare cycle of latency used, the
+outline rule (180 split flops add 0.42 point) and the bench's period of 834 ps
+at its 1 ps step, within sign-off's 1%. It found V1 and V2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - medium
+     - ``reg_clk`` typed as 1,666.7 ps beside ``clk`` at 833.3 ps is not
+       twice the core period, so a ``clk`` launch at 1,666.6 ps would be
+       captured at 1,666.7 ps and every ``clk`` to ``reg_clk`` path would be
+       timed against 0.1 ps.
+     - The grade's functional constraints give the period once and define
+       ``reg_clk`` as twice it, with the reset bounds derived from it too.
+     - gs2: the top's setup reports at SS and FF launch the path from
+       ``scan_in[0]`` to ``u_regs.read_word[3]`` at 833.3 ps and capture it
+       at 1,666.6 ps, one ``clk`` period
+   * - G2
+     - medium
+     - Held at 1 by case analysis in shift, ``scan_en`` would be constant in
+       both modes, and a flow that repairs hold in both modes would still
+       never repair it (row S1 in a new build).
+     - In shift only ``test_mode`` is held. The grade's layout sessions read
+       both modes as scenes of their own, place the port buffer on
+       ``scan_en`` that ``buffer_ports`` leaves out of a port held constant
+       in a mode, and repair hold in both modes at placement, after the tree
+       and after routing (specification, section "Layout flow").
+     - gs1 and gs2: hold in ``shift`` at SS, TT and FF +25.1, +16.6 and
+       +10.1 ps in the partition, +20.4, +11.8 and +7.3 ps in the top, port
+       buffers passed at both levels; flat shift hold +20.41 ps at SS and
+       +7.29 ps at FF (go1, ``check-flat``)
+   * - G3
+     - low
+     - A first netlist just over 53.5% keeps the outline, and RTL splits
+       then push the frozen netlist out of the floorplan check's band.
+     - Release 1.0's outlines are kept only at 53.5% or less on the first
+       netlist, and the decision is checked again at the grade's RTL freeze.
+     - gp1: 53.487% on the first netlist, so the outlines are kept. The
+       grade has no RTL change, so its netlist at the freeze is the first
+       one (53.487%); ``check-floorplan-final`` passes on both final layouts
+   * - V1
+     - medium
+     - Hold repair at placement and after the tree runs on estimated wires.
+       Up to rel2 such a repair priced the ``clk`` tree late at FF against
+       the register port's tree and added 2,860 buffers to the top and 815
+       to the partition, 1,664 of them on ends that met hold (row F1).
+     - The plan's repair at all three stages stands, with no hold margin
+       before routing and the routed margins of release 1.0 after it. The
+       counts are watched against release 1.0's flow, which repairs after
+       routing alone.
+     - go1 (``make GRADE=1200 hold-classes``): 613 hold buffers in
+       the partition and 541 in the top, against 522 and 481 in rec1
+   * - V2
+     - medium
+     - The partition's mutants meet the bar exactly (26 of 30 in rel5), and
+       a mutant caught in the step product's sum lies on the path that the
+       plan would split first. A split redraws it, a new survivor fails the
+       check, and the locked bench cannot take a better test.
+     - No split was made: both levels met the period at placement (gp1,
+       gt1), so the grade's RTL is release 1.1's and draws its mutants. A
+       later split keeps its new registers to data alone, without reset, on
+       the gate of the stage that it extends, and runs the mutant check of
+       both levels before layout. A survivor that the locked bench cannot
+       catch is listed in the bench's pending list with its number and cause.
+     - gs1: 26 of 30 and 17 of 20 in control; gs2: 29 of 30 and 15 of 20,
+       the survivors of rel5
+   * - S4
+     - low
+     - As in the review of release 1.2: no bench run queues a detector pass
+       over a register-port reset.
+     - None while the bench is locked for the grade.
+     - open

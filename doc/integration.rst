@@ -578,6 +578,34 @@ The hold slacks of the ``clk`` ports and the setup slacks of the ``reg_clk``
 ports were not compared in run rel3, since no path in sign-off's reports
 gives the clock arrival at the reference register that they need.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (specification, section "1.2 GHz grade") keeps release
+1.0's outlines, pin sides, pin order and bump plan, so it fits the same place
+in the SoC's floorplan. Its clocks differ, and with them the insertion delay
+that the SoC balances against. Figures are those of the grade's first
+sign-off (run gs2) and flat timing (run go1). The grade has no hand-off
+views yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - insertion delay at SS, TT, FF
+   * - ``clk``
+     - 1.2 GHz (833.3 ps), 50% duty
+     - 351.4, 273.6, 232.1 ps
+   * - ``reg_clk``
+     - 600 MHz (1,666.6 ps), ``clk`` divided by two outside the block,
+       rising with every second rising edge of ``clk``
+     - 402.3, 298.0, 242.6 ps
+
+In shift both clocks run at 100 MHz as in the releases. Flat hold is
++7.29 ps at FF, so skew between the ``clk`` and ``reg_clk`` pins must stay
+below 7 ps. The top's own drop is 1.868% against its share of 2.0%.
+
 Watch points
 ------------
 

@@ -696,6 +696,15 @@ build of either level repairs hold and places port buffers in every mode
 whose constraints time a signal, or runs the ``scan_en`` stage of the ECOs
 below on its routed layout before it is finished.
 
+The 1.2 GHz grade's flow does the first. Its layout sessions read the
+functional and the shift constraints as two modes, each with a scene at
+every corner of the session, so that repair sees ``scan_en`` switch in
+shift. At placement ``scan_en`` gets the port buffer that ``buffer_ports``
+leaves out of a port held constant in a mode, and hold is repaired in both
+modes at placement, after the clock tree and after routing. Release 1.0's
+flow reads the functional constraints alone, as before, so that its layouts
+rebuild unchanged.
+
 Releases
 --------
 
@@ -709,6 +718,9 @@ partition with a port buffer on ``scan_en`` and its hold in the shift mode,
 made as an ECO. Its top is release 1.1's routed top with that ECO's new clock
 gate and registers placed again beside the gate's tree leaf, and it takes the
 partition of release 1.2.
+
+The 1.2 GHz grade is a second implementation of release 1.2's function at
+833.3 ps (section "1.2 GHz grade").
 
 ECO of release 1.1
 ~~~~~~~~~~~~~~~~~~
@@ -802,3 +814,26 @@ release 1.2 puts the gate beside the buffer of its leaf, as
 ``ICGx2_ASAP7_75t_R`` like its neighbours, and its registers beside it, with
 every other cell held. The nets of the five cells are routed again, and
 slew, setup and hold are then repaired by new buffers on those nets alone.
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+The grade runs ``clk`` at 833.3 ps at SS and ``reg_clk`` at 1,666.6 ps,
+exactly twice the core period, so that a crossing keeps one ``clk`` period.
+Both clocks run at 10 ns in shift. Uncertainty, derates and port budgets in
+ps are those of release 1.0, so each budget takes a larger share of the
+period. Its sources are release 1.1's as the build copies and patches them,
+with the grade's own patches after release 1.1's; it has none, since both
+levels met the period at placement. Synthesis, floorplan, scan, placement,
+clock trees and routing run anew in a build folder of the grade's own, with
+its constraints and layout settings, and its levels are judged as
+``nlss_diffusion_1200`` and ``nlss_top_1200``.
+
+The grade keeps release 1.0's outlines, pin sides and pin order, since its
+first partition netlist gave a starting utilization of at most 53.5% there
+(53.487%, run gp1). A pass of 512x384 takes at most 212,000 cycles, 176.7 us
+at 1.2 GHz, and a partition's output row trails its input row by four rows
+plus at most 32 cycles, as in the releases. The static drop is shared as 2.0% for the top's
+grid and 0.4% for the partition's, and the macros' power scales with the
+access rate to 3.74 mW for an enabled ``fakeram_256x64`` and 1.6 mW for the
+smaller macros.

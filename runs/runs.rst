@@ -499,6 +499,18 @@ files made the run.
      - 15,914 cells, 74.9%
      - `1.2 GHz grade: first sign-off`_
 
+   * - go1
+     - c703571
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - own checks on the final layouts of gs1 and gs2: flat timing and skew, scan, thresholds, floorplan, four-state, clock gating, latency, power, combined drop, hold classes; all passed
+     - flat +25.88
+     - 0
+     - flat +7.29 (shift +7.29)
+     - none
+     - 0
+     - power 168.06 mW, idle 2.93%, bypass 46.3%, drop 2.56% at 1.25 x
+     - `1.2 GHz grade: first sign-off`_
+
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
 .. include:: nlss_top_first_placement.rst

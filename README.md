@@ -34,6 +34,42 @@ frozen in the flow:
 | `nlss_diffusion` | 81.324 x 160.650 | 13,064.7 | 79.164 x 158.490, 53.0% at the floorplan |
 | `nlss_top` | 384.372 x 207.090 | 79,599.6 | 382.212 x 204.930 |
 
+## 1.2 GHz grade
+
+The 1.2 GHz grade is a second implementation of release 1.2's function at
+833.3 ps at SS, laid out anew in `build/g1200` by `make GRADE=1200` from
+release 1.1's sources as the build copies them, with the grade's
+constraints (`constraints/1200`) and layout settings (`flow/1200`), and
+judged as `nlss_diffusion_1200` and `nlss_top_1200`. It has taken its trial
+netlist and its first full pass; closure and release 2.0 are to follow.
+
+![routed top of the grade](doc/images/nlss_top_1200_routed.png)
+
+| item | target | result | run |
+|---|---|---|---|
+| placed WNS before the tree | within 41.7 ps of 833.3 ps | partition +12.4 ps, top +1.1 ps | gp1, gt1 |
+| partition sign-off | whole run, both modes | SIGNOFF PASS, 27 checks; setup +31.2 ps, hold +10.1 ps, shift hold +10.1 ps at FF | gs1 |
+| top sign-off | whole run, both modes | SIGNOFF PASS, 29 checks; setup +40.2 ps, hold +7.3 ps, shift hold +7.3 ps at FF, port registers 21.3 ps about the mean (41.7) | gs2 |
+| flat timing | 833.3 ps, both modes | setup +25.88 ps at SS, hold +7.29 ps at FF, shift hold +20.41 / +7.29 ps | go1 |
+| flat skew | 100 ps | 27.5 ps at SS | go1 |
+| static drop | 0.4% partition, 2.0% top, 3% combined at 1.25 x | 0.237%, 1.868%, 2.56% | gs1, gs2, go1 |
+| power | idle 15%, bypass 60% | full 168.06 mW, idle 2.93%, bypass 46.3% | go1 |
+| scan, SLVT, gated flops | every chain; 35%; 95% | all chains; 11.0% and 7.8%; 100.0% and 98.2% | go1 |
+| partition latency | 4 rows + 32 cycles | 4 rows + 24 cycles | go1 (`check-latency`) |
+| pass of 512x384 | 212,000 cycles | 204,897 cycles | gs1, gs2 |
+
+The grade's RTL is frozen at commit 2b1097a: release 1.1's sources (the RTL
+of release 1.0 with `eco/percentile.patch`), with no patch of the grade's
+own, since no placed path class called for a split. Its synthesized netlists
+have 16,745 cells in the partition and 12,714 in the top (18,588 and 15,914
+routed, gs1 and gs2). The outlines are release 1.0's, kept since the first
+partition netlist gave 53.487% starting utilization there, at most 53.5%
+(gp1); with no RTL change the netlist at the freeze is the same one. Release
+1.0's layouts and release 1.2's ECO layouts rebuild from the changed scripts
+with equal DEF checksums. The run records "1.2 GHz grade: first placement"
+and "1.2 GHz grade: first sign-off" give the details, and the design review
+its section "Review of the 1.2 GHz grade".
+
 ## Targets and results
 
 Each row names the run that gave its figure; runs are listed with their
@@ -55,7 +91,7 @@ first is release 1.0's.
 | skew in the core domain | 100 ps | flat 27.8 ps at SS between related registers; partition 21.6 ps, top 28.9 ps by level (1.1: 34.1 ps) | rel5 |
 | partition insertion delay | about 150 ps | 147.4 ps at SS | rel5 |
 | pass time, 512x384 | at most 212,000 cycles | 204,897 cycles | rel5 (bench `workload`) |
-| partition latency | 4 rows + 32 cycles | 4 rows + 23 cycles | partition RTL |
+| partition latency | 4 rows + 32 cycles | 4 rows + 24 cycles, at an odd width (23 at an even one) | `make ci` (`check-latency`) |
 | starting utilization | 53% per partition | 53.0% at the floorplan, frozen core | `make ci` (`check-floorplan`) |
 | channels | at most 12 um | 10.26 um | rel5 (`check-floorplan`) |
 | static IR drop | 3% at 1.25 x heaviest load (0.6% partition, 1.8% top) | combined 2.42% at 1.25 x (u_diffusion2 on VDD); partition 0.26%, top 1.75% in sign-off | rel5 (`check-ir`, sign-off) |
@@ -104,11 +140,15 @@ model, RTL, testbench and layouts of release 1.0; release 1.1's register,
 model, bench cases and ECO; release 1.2's ECO on the partition, the placement
 of release 1.1's clock gate beside its leaf, both levels signed off with the
 release bars, their own checks and hand-off views; the bench test of review
-case E1. Open: release 1.0's own `scan_en` items (`signoff/pending`), since
-its layouts stay as they are; the clock slew of 57.0 ps at TT on the net of
-`u_config_gate`, against 60 ps, from release 1.1's four registers on it
-(design review, row S3); no bench run queues a detector pass over a
-register-port reset (row S4).
+case E1. The 1.2 GHz grade's trial netlist, first full pass
+and RTL freeze: both levels SIGNOFF PASS in their first whole runs (gs1,
+gs2), every own check passed (go1). Open: release 1.0's own `scan_en` items
+(`signoff/pending`), since its layouts stay as they are; the clock slew of
+57.0 ps at TT on the net of `u_config_gate`, against 60 ps, from release
+1.1's four registers on it (design review, row S3); no bench run queues a
+detector pass over a register-port reset (row S4), which stays open while
+the bench is locked for the grade; the grade's closure and release bars, its
+hand-off views and its die areas in the grade's limits.
 
 ## Use
 
@@ -120,9 +160,12 @@ It checks the model's cases of both source releases, runs sign-off's
 function checks and coverage on the RTL and on release 1.1's copy, places
 both levels, proves the placed partition equal to its RTL, runs the
 floorplan, scan, threshold, four-state and clock-gating checks, makes the
-ECOs of releases 1.1 and 1.2 and runs sign-off's early checks on each layout,
-and ends with a count of passed and failed checks (20 steps, 13 minutes on
-this machine alone). `make all`
+ECOs of releases 1.1 and 1.2 and runs sign-off's early checks on each layout.
+For the 1.2 GHz grade it measures the partition's latency, places the
+partition, proves it equal to its RTL, runs its floorplan, scan and threshold
+checks and sign-off's early checks on both grade levels. It ends with a count
+of passed and failed checks (31 steps, 18.5 minutes at commit 9b62ffc beside
+a whole sign-off run). `make all`
 builds every level through placement.
 
 The whole sign-off, outside the landing gate (117 minutes in run
@@ -177,8 +220,9 @@ simulation and equivalence tools and their versions are in `tools/README.rst`.
 | `tb/` | the testbench and the macro models |
 | `model/` | the reference model and the case generator |
 | `tests/` | the model's cases and the own checks' benches |
-| `constraints/` | SDC of each level and mode |
-| `flow/` | the layout flow: shared stages and each level's setup and floorplan |
+| `constraints/` | SDC of each level and mode; `constraints/1200` those of the 1.2 GHz grade |
+| `flow/` | the layout flow: shared stages and each level's setup and floorplan; `flow/1200` the grade's settings |
+| `grades/` | the 1.2 GHz grade's make settings and its RTL patches (none) |
 | `eco/` | release 1.1's change: the patch and the registers that the ECO rebuilds |
 | `tools/` | tool commands, synthesis script, versions |
 | `signoff/` | sign-off configurations and the specification's limits |
