@@ -28,6 +28,8 @@ $(BUILD)/src.stamp: $(BUILD)/eco/nlss_top.json $(call hash,$(GRADE_PATCHES))
 	@for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	@touch $@
 $(GRADE_SRC)/%: $(BUILD)/src.stamp ;
+# the copy's files are kept once made, though only the stamp's rule names them
+.PRECIOUS: $(GRADE_SRC)/%
 
 # design descriptions with their paths into the copy and the grade's clocks
 $(BUILD)/nlss_top.json: $(BUILD)/src.stamp $(call hash,scripts/design_copy.py grades/1200.mk)
