@@ -41,3 +41,7 @@ $(BUILD)/nlss_diffusion.json: $(BUILD)/src.stamp $(call hash,scripts/design_copy
 
 # the grade's layout settings and shift constraints are inputs of every layout stage
 grade_inputs = $(GRADE_FLOW)/$(1).tcl $(SDC_DIR)/$(1).shift.sdc
+
+# sign-off reads the grade's design descriptions
+signoff-nlss_diffusion early-nlss_diffusion signoff-nlss_top early-nlss_top: $(BUILD)/nlss_diffusion.json $(BUILD)/nlss_top.json
+$(SIGNOFF_RUNS)/$(LEVEL_nlss_diffusion)/report.json: $(BUILD)/nlss_diffusion.json
