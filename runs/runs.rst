@@ -511,6 +511,29 @@ files made the run.
      - power 168.06 mW, idle 2.93%, bypass 46.3%, drop 2.56% at 1.25 x
      - `1.2 GHz grade: first sign-off`_
 
+   * - rel7
+     - 5c7c83b
+     - all six
+     - ``make signoff`` from a clean checkout: releases 1.0 to 1.2 as rel5, the grade's layouts and own checks passed, its sign-off steps failed for want of its design descriptions
+     - as rel5
+     - 0
+     - as rel5
+     - none
+     - 0
+     - DEFs equal to rel5's and gs1's, gs2's
+     - README
+   * - rel8
+     - c4f2322
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - the grade's steps of ``make signoff`` from a clean checkout: SIGNOFF PASS (28 and 30 checks), own checks as go1
+     - +31.2, +40.2
+     - 0
+     - +10.1, +7.3
+     - none
+     - 0
+     - equal to gs1, gs2, go1
+     - README
+
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
 .. include:: nlss_top_first_placement.rst

@@ -164,12 +164,12 @@ ECOs of releases 1.1 and 1.2 and runs sign-off's early checks on each layout.
 For the 1.2 GHz grade it measures the partition's latency, places the
 partition, proves it equal to its RTL, runs its floorplan, scan and threshold
 checks and sign-off's early checks on both grade levels. It ends with a count
-of passed and failed checks (31 steps, 18.5 minutes at commit 9b62ffc beside
-a whole sign-off run). `make all`
+of passed and failed checks (31 steps, 17 minutes at commit c4f2322 beside
+the grade's sign-off runs). `make all`
 builds every level through placement.
 
-The whole sign-off, outside the landing gate (117 minutes in run
-rel5 beside the landing gate, up to 15 threads at once):
+The whole sign-off, outside the landing gate (103 minutes in run
+rel7 beside the landing gate, up to 15 threads at once):
 
     make signoff
 
@@ -181,7 +181,21 @@ side, runs the own checks on the final layouts of both releases
 their `-eco` twins) and writes the hand-off views to `build/handoff`. It passes only if every whole run ends in
 SIGNOFF PASS and every own check passes; a run whose failures all stand on
 the pending list is reported as OPEN, as release 1.0's two levels and its
-flat shift timing are on their `scan_en` items.
+flat shift timing are on their `scan_en` items. It also lays out the 1.2 GHz
+grade's levels and runs their whole sign-off and own checks.
+
+Run rel7, `make signoff` from a clean checkout at 5c7c83b, rebuilt releases
+1.0 to 1.2 with their figures of rel5 and equal DEF checksums (22 steps
+passed, release 1.0's three `scan_en` steps OPEN), and the grade's layouts,
+power, checks and combined drop passed; its three grade sign-off steps failed
+since the grade's design descriptions were not made
+(`runs/excerpts/make_signoff_rel7.txt`). Commit c4f2322 adds that
+dependency in `grades/1200.mk`, which only `GRADE=1200` reads. The grade's
+steps then ran with the same commands from a clean checkout at c4f2322 (run
+rel8, 69 minutes): both levels SIGNOFF PASS (28 and 30 checks), flat timing,
+skew, power and combined drop as in go1
+(`runs/excerpts/make_signoff_grade_rel8.txt`). A whole `make signoff` at
+c4f2322 in one run has not been made.
 
 The hand-off views of the levels of releases 1.0 and 1.2, from the final layouts
 (about six minutes):
