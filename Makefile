@@ -960,6 +960,23 @@ check-ir-bad:
 	  if ! echo "$$line" | grep -Eq '^FAIL ir combined: [0-9.]+% at '; then \
 	  echo "FAIL ir combined: $(IR_BAD_BUMPS) was not caught, see $(IR)/bad_bumps/check.log"; exit 1; fi
 
+# clock slew at the typical corner and rising arrival of named registers and of the other registers on their
+# clock nets, in a routed top with its partition's typical view (design review, row S3); release 1.2's top,
+# whose net carries 57.0 ps, must fail a limit of 50 ps
+CLOCK_NET := $(BUILD)/clock_net
+CLOCK_NET_REGISTERS := u_sequencer.load_percentile
+CLOCK_SLEW_LIMIT_PS := 60
+clock_net = LIBS="$(subst _SS_,_TT_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top) $(PARTITION_OF_$(1))/final_typical.lib" \
+  DB=$(1)/final.odb SDC=$(SDC_DIR)/nlss_top.func.sdc SPEF=$(1)/final.spef REGISTERS=$(CLOCK_NET_REGISTERS) SLEW_LIMIT=$(2) \
+  $(call layout,scripts/clock_net.tcl,$(3))
+.PHONY: check-clock-net check-clock-net-bad
+check-clock-net: $(TOP)/final.odb $(TOP)/final.spef $(PARTITION)/final_typical.lib
+	@mkdir -p $(CLOCK_NET)
+	@$(call timed,$(call verdict,$(call clock_net,$(TOP),$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_NET)/layout.log),$(CLOCK_NET)/clock_net.log,clock net $(CLOCK_NET_REGISTERS)),clock_net,checks)
+check-clock-net-bad: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(ECO_PART)/final_typical.lib
+	@mkdir -p $(CLOCK_NET)/bad
+	@$(call expect_fail,$(call clock_net,$(ECO_TOP),50,$(CLOCK_NET)/bad/layout.log),$(CLOCK_NET)/bad/limit_50.log,clock net $(CLOCK_NET_REGISTERS),over 50 ps)
+
 # reports for the hand-off: the static drop at full load from the combined drop check's outputs, with a
 # picture of each level, and the power of the workload, bypass and idle runs by unit and level. Neither
 # starts the runs that it reads; the unit step repeats the power check's analysis of each run's activity
