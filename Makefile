@@ -663,7 +663,7 @@ signoff:
 # back by the tool that uses it, and a manifest with the commit, the checks and the checksums
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
-HANDOFF_LEVELS := nlss_diffusion nlss_top nlss_diffusion_eco nlss_top_eco
+HANDOFF_LEVELS ?= nlss_diffusion nlss_top nlss_diffusion_eco nlss_top_eco
 MODULE_nlss_diffusion := nlss_diffusion
 MODULE_nlss_diffusion_eco := nlss_diffusion
 MODULE_nlss_top := nlss_top
@@ -780,11 +780,13 @@ handoff_timing_inputs = $(call handoff_file,$(1),.v) $(call handoff_sdc,$(1),$(2
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
   $(level)+netlist+$(mode)+$(corner)) $(level)+view+func+$(corner)))
 
-# each top's slow view is compared with that top's sign-off at these ports
+# each top's slow view is compared with that top's sign-off at these ports, the run named by the level's
+# configuration where it has one
 HANDOFF_PORTS := s_axis_tdata[0] m_axis_tready cand_ready s_axil_awaddr[7] m_axis_tdata[0] cand_data[0] m_axis_tvalid \
   s_axil_rdata[0]
-handoff_signoff = $(SIGNOFF_RUNS)/$(1)/timing/func/SS
-handoff_ports = $(if $(filter nlss_top_view_func_slow nlss_top_eco_view_func_slow,$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
+HANDOFF_TOPS ?= nlss_top nlss_top_eco
+handoff_signoff = $(SIGNOFF_RUNS)/$(or $(LEVEL_$(1)),$(1))/timing/func/SS
+handoff_ports = $(if $(filter $(addsuffix _view_func_slow,$(HANDOFF_TOPS)),$(1)_$(2)_$(3)_$(4)),PORTS="$(HANDOFF_PORTS)")
 
 define handoff_timing_rules
 $(HANDOFF_CHECKS)/timing_$(1)_$(2)_$(3)_$(4).txt: $(call hash,scripts/handoff_timing.tcl \
@@ -819,7 +821,7 @@ $(HANDOFF_CHECKS)/ports_$(1).txt: $(HANDOFF_CHECKS)/timing_$(1)_view_func_slow.t
 	  --view $(HANDOFF_CHECKS)/timing_$(1)_view_func_slow.log > $(HANDOFF_CHECKS)/ports_$(1).log; status=$$$$?; \
 	  cat $(HANDOFF_CHECKS)/ports_$(1).log; [ $$$$status -eq 0 ] && tail -1 $(HANDOFF_CHECKS)/ports_$(1).log > $$@
 endef
-$(foreach level,nlss_top nlss_top_eco,$(eval $(call handoff_port_rules,$(level))))
+$(foreach level,$(HANDOFF_TOPS),$(eval $(call handoff_port_rules,$(level))))
 
 # each check ends in FAIL for its own cause on a bad input: a truncated Liberty, a SPEF of one net, an abstract of
 # another outline with one pin, and a stream whose top cell is named otherwise
@@ -843,10 +845,11 @@ $(HANDOFF_CHECKS)/bad.txt: $(call hash,$(HANDOFF_BAD) scripts/handoff_timing.tcl
 HANDOFF_RESULTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach check,$(filter $(level)+%,$(HANDOFF_TIMING)),\
   $(HANDOFF_CHECKS)/timing_$(subst +,_,$(check)).txt) $(HANDOFF_CHECKS)/abstract_$(level).txt \
   $(HANDOFF_CHECKS)/stream_$(level).txt) \
-  $(HANDOFF_CHECKS)/ports_nlss_top.txt $(HANDOFF_CHECKS)/ports_nlss_top_eco.txt $(HANDOFF_CHECKS)/bad.txt
+  $(foreach level,$(HANDOFF_TOPS),$(HANDOFF_CHECKS)/ports_$(level).txt) $(HANDOFF_CHECKS)/bad.txt
 
 .PHONY: handoff reports-eco
-handoff: $(HANDOFF)/manifest.txt reports reports-eco
+HANDOFF_REPORTS ?= reports reports-eco
+handoff: $(HANDOFF)/manifest.txt $(HANDOFF_REPORTS)
 
 # the same reports of release 1.1's top, from its own power runs and combined drop
 reports-eco: $(HANDOFF)/manifest.txt

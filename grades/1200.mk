@@ -45,3 +45,8 @@ grade_inputs = $(GRADE_FLOW)/$(1).tcl $(SDC_DIR)/$(1).shift.sdc
 # sign-off reads the grade's design descriptions
 signoff-nlss_diffusion early-nlss_diffusion signoff-nlss_top early-nlss_top: $(BUILD)/nlss_diffusion.json $(BUILD)/nlss_top.json
 $(SIGNOFF_RUNS)/$(LEVEL_nlss_diffusion)/report.json: $(BUILD)/nlss_diffusion.json
+
+# hand-off views and reports of the grade's two levels alone, without the release ECO levels
+HANDOFF_LEVELS := nlss_diffusion nlss_top
+HANDOFF_TOPS := nlss_top
+HANDOFF_REPORTS := reports
