@@ -136,14 +136,16 @@ start_step ir_combined_eco after power_eco make check-ir-eco
 wait_for grade_power
 start_step grade_ir after grade_power make GRADE=1200 check-ir
 
-# hand-off views of releases 1.0 and 1.2, each read back, and the IR and power reports, with their checksums; the
-# reports' generators must fail on bad inputs
+# hand-off views of releases 1.0 and 1.2 and of the grade, each read back, and the IR and power reports, with their
+# checksums; the reports' generators must fail on bad inputs
 wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes \
   grade_checks grade_flat grade_ir
 start_step handoff make handoff
-wait_for handoff
+start_step grade_handoff make GRADE=1200 handoff
+wait_for handoff grade_handoff
 start_step reports_bad after handoff make reports-bad
-wait_for reports_bad
+start_step grade_reports_bad after grade_handoff make GRADE=1200 reports-bad
+wait_for reports_bad grade_reports_bad
 
 failures=""
 opened=""
