@@ -1058,6 +1058,41 @@ $(HOLD)/nlss_top.csv: $(call hash,scripts/hold_classes.tcl flow/lib/hold_classes
 	  SDC=$(SDC_DIR)/nlss_top.func.sdc SPEF=$(TOP)/final.spef PARTITION_MASTER=nlss_diffusion OUT=$@ \
 	  $(call layout,scripts/hold_classes.tcl,$(HOLD)/nlss_top.log) | grep -A20 '^class'
 
+# hold buffers of each routed level by the stage whose repair made them, found in the stage databases, and the
+# hold slack of the paths through each tree of them with every tree taken out, in both modes at three corners.
+# It reads the layouts as they stand and builds none of them.
+HOLD_STAGES := $(BUILD)/hold_stages
+STAGES_nlss_diffusion := place=6_place clock=7_cts route=8_route
+STAGES_nlss_top := place=6_place clock=7_cts route=8_route eco=9_eco
+hold_corner_libs = $(subst _SS_,_$(corner_code_$(2))_,$(STDCELL_LIBS)) $(call macro_libs,$(1)) \
+  $(if $(filter nlss_top,$(1)),$(PARTITION)/final_$(2).lib)
+hold_stages_run = mkdir -p $(2) && for pair in $(STAGES_$(1)); do \
+    DESIGN=$(1) DB=$(3)/$${pair\#*=}.odb OUT=$(2)/$${pair%%=*}.tsv \
+      $(call layout,scripts/hold_stage_names.tcl,$(2)/$${pair%%=*}.log) || exit 1; \
+  done && DESIGN=$(1) FLOW_DIR=flow DB=$(3)/final.odb SPEF=$(3)/final.spef SDC=$(SDC_DIR)/$(1).func.sdc \
+    SHIFT_SDC=$(SDC_DIR)/$(1).shift.sdc $(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIBS="$(call hold_corner_libs,$(1),$(corner))") \
+    STAGES="$(foreach pair,$(STAGES_$(1)),$(firstword $(subst =, ,$(pair))) $(2)/$(firstword $(subst =, ,$(pair))).tsv)" \
+    OUT=$(2)/buffers.csv WORK=$(2) $(call layout,scripts/hold_stages.tcl,$(2)/hold_stages.log)
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+hold_stages_check = mkdir -p $(2); $(call verdict,$(call hold_stages_run,$(1),$(2),$(3)),$(2)/run.log,hold stages $(1)); status=$$?; \
+  sed -n '/^scene /,$$p' $(2)/run.log | grep -v '^PASS \|^FAIL '; exit $$status
+.PHONY: hold-stages hold-stages-bad
+hold-stages:
+	@$(call hold_stages_check,nlss_diffusion,$(HOLD_STAGES)/nlss_diffusion,$(PARTITION))
+	@$(call hold_stages_check,nlss_top,$(HOLD_STAGES)/nlss_top,$(TOP))
+
+# bad inputs: a level without its placement database, and a layout without hold buffers (the placed partition
+# taken for its final database)
+hold-stages-bad:
+	@rm -rf $(HOLD_STAGES)/bad && mkdir -p $(HOLD_STAGES)/bad/stages
+	@cd $(HOLD_STAGES)/bad/stages && for file in 7_cts.odb 8_route.odb final.odb final.spef; do \
+	  ln -s $(CURDIR)/$(PARTITION)/$$file $$file; done
+	@$(call expect_fail,$(call hold_stages_run,nlss_diffusion,$(HOLD_STAGES)/bad/missing,$(HOLD_STAGES)/bad/stages),$(HOLD_STAGES)/bad/missing.log,hold stages nlss_diffusion,missing stage database)
+	@mkdir -p $(HOLD_STAGES)/bad/none && for file in 6_place.odb 7_cts.odb 8_route.odb final.spef; do \
+	  ln -sf $(CURDIR)/$(PARTITION)/$$file $(HOLD_STAGES)/bad/none/$$file; done
+	@ln -sf $(CURDIR)/$(PARTITION)/6_place.odb $(HOLD_STAGES)/bad/none/final.odb
+	@$(call expect_fail,$(call hold_stages_run,nlss_diffusion,$(HOLD_STAGES)/bad/empty,$(HOLD_STAGES)/bad/none),$(HOLD_STAGES)/bad/empty.log,hold stages nlss_diffusion,no hold buffers)
+
 # the partition alone on an even and an odd frame, both streams always ready, held to the latency limit
 # bad inputs: ten more register stages on the output, and a limit below the measured figure
 LATENCY := $(CHECKS)/latency
