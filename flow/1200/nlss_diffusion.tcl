@@ -3,4 +3,6 @@
 set shift_sdc $::env(SDC_DIR)/nlss_diffusion.shift.sdc
 set shift_ports {scan_en}
 set port_buffer BUFx4_ASAP7_75t_R
-set hold_stages {place clock route}
+# no hold repair after the tree: on estimated wires it also padded paths that met hold there, and the repair
+# on the extracted wires of the route, which sees both modes, mends the paths that miss
+set hold_stages {place route}
