@@ -101,16 +101,20 @@ start_step scan_eco after eco_layout make check-scan-eco
 start_step threshold after layouts make CHECK_STAGE=final check-vt
 start_step threshold_eco after eco_layout make check-vt-eco
 start_step floorplan_eco after eco_layout make check-floorplan-nlss_top_eco check-floorplan-nlss_diffusion_eco
+start_step clock_net_bad after eco_layout make check-clock-net-bad
 start_step hold_classes after layouts make hold-classes
 start_step grade_power after grade_layouts make GRADE=1200 -j 3 THREADS=1 CHECK_STAGE=final POWER=build/g1200/power_final \
   check-power
 start_step grade_checks after grade_layouts make GRADE=1200 CHECK_STAGE=final CHECKS=build/g1200/checks_final \
-  check-scan-nlss_diffusion check-scan-nlss_top check-vt check-floorplan-final check-xprop check-gating check-latency
+  check-scan-nlss_diffusion check-scan-nlss_top check-vt check-floorplan-final check-xprop check-gating check-latency \
+  check-clock-net hold-stages hold-stages-bad
 
-# the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports
+# the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports;
+# the grade's runs, release 2.0, with the release bars
 start_step signoff_partition after layouts whole_run nlss_diffusion signoff-nlss_diffusion
 start_step signoff_partition_eco after eco_layout whole_run nlss_diffusion_eco signoff-nlss_diffusion_eco
-start_step signoff_grade_partition after grade_layouts whole_run nlss_diffusion_1200 GRADE=1200 signoff-nlss_diffusion
+start_step signoff_grade_partition after grade_layouts whole_run nlss_diffusion_1200 GRADE=1200 SIGNOFF_FLAGS=--release \
+  signoff-nlss_diffusion
 wait_for signoff_partition signoff_partition_eco signoff_grade_partition
 start_step signoff_top after layouts whole_run nlss_top signoff-nlss_top
 start_step signoff_eco after eco_layout whole_run nlss_top_eco signoff-nlss_top_eco
@@ -125,7 +129,7 @@ start_step flat_eco make check-flat-eco
 
 # the grade's top after the releases' tops, since three at once would not fit the machine's memory, then its
 # flat timing in both modes and skew
-start_step signoff_grade_top after grade_layouts whole_run nlss_top_1200 GRADE=1200 signoff-nlss_top
+start_step signoff_grade_top after grade_layouts whole_run nlss_top_1200 GRADE=1200 SIGNOFF_FLAGS=--release signoff-nlss_top
 wait_for signoff_grade_top
 start_step grade_flat make GRADE=1200 check-flat-timing check-flat-skew
 
