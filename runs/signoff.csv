@@ -35,18 +35,18 @@ nlss_diffusion_1200,bench_idle_to_ns,16881
 nlss_diffusion_1200,bench_pass_cycles,204897
 nlss_diffusion_1200,bench_pass_from_ns,94.659
 nlss_diffusion_1200,bench_pass_to_ns,170978
-nlss_diffusion_1200,cell_area_um2,2987.91
+nlss_diffusion_1200,cell_area_um2,2987.95
 nlss_diffusion_1200,core_area_um2,12546.7
 nlss_diffusion_1200,die_area_um2,13064.7
 nlss_diffusion_1200,excepted_endpoints,0
 nlss_diffusion_1200,exceptions,1
-nlss_diffusion_1200,hold_slack_ns,0.010149
+nlss_diffusion_1200,hold_slack_ns,0.010144
 nlss_diffusion_1200,period_ns,0.8333
-nlss_diffusion_1200,power_mw,54.9171
-nlss_diffusion_1200,setup_slack_ns,0.031213
+nlss_diffusion_1200,power_mw,54.9139
+nlss_diffusion_1200,setup_slack_ns,0.031078
 nlss_diffusion_1200,synth_cells,16745
 nlss_diffusion_1200,timed_endpoints,21766
-nlss_diffusion_1200,wire_length_um,110916
+nlss_diffusion_1200,wire_length_um,110917
 nlss_diffusion_eco,bench_bypass_from_ns,129.204
 nlss_diffusion_eco,bench_bypass_steady_first_row,10
 nlss_diffusion_eco,bench_bypass_steady_from_ns,484.404
@@ -108,19 +108,19 @@ nlss_top_1200,bench_idle_to_ns,16881
 nlss_top_1200,bench_pass_cycles,204897
 nlss_top_1200,bench_pass_from_ns,94.659
 nlss_top_1200,bench_pass_to_ns,170978
-nlss_top_1200,cell_area_um2,2851.82
+nlss_top_1200,cell_area_um2,2856
 nlss_top_1200,core_area_um2,78326.7
 nlss_top_1200,die_area_um2,79599.6
 nlss_top_1200,excepted_endpoints,104
 nlss_top_1200,exceptions,10
-nlss_top_1200,hold_slack_ns,0.007296
+nlss_top_1200,hold_slack_ns,0.007871
 nlss_top_1200,max_delays_ns,12.4999
 nlss_top_1200,period_ns,0.8333
-nlss_top_1200,power_mw,268.999
-nlss_top_1200,setup_slack_ns,0.040195
+nlss_top_1200,power_mw,268.668
+nlss_top_1200,setup_slack_ns,0.073873
 nlss_top_1200,synth_cells,12714
-nlss_top_1200,timed_endpoints,24914
-nlss_top_1200,wire_length_um,185593
+nlss_top_1200,timed_endpoints,24932
+nlss_top_1200,wire_length_um,183852
 nlss_top_eco,bench_bypass_from_ns,129.204
 nlss_top_eco,bench_bypass_steady_first_row,10
 nlss_top_eco,bench_bypass_steady_from_ns,484.404
