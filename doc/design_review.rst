@@ -496,12 +496,17 @@ at its 1 ps step, within sign-off's 1%. It found V1 and V2.
        Up to rel2 such a repair priced the ``clk`` tree late at FF against
        the register port's tree and added 2,860 buffers to the top and 815
        to the partition, 1,664 of them on ends that met hold (row F1).
-     - The plan's repair at all three stages stands, with no hold margin
-       before routing and the routed margins of release 1.0 after it. The
-       counts are watched against release 1.0's flow, which repairs after
-       routing alone.
-     - go1 (``make GRADE=1200 hold-classes``): 613 hold buffers in
-       the partition and 541 in the top, against 522 and 481 in rec1
+     - The plan's repair at all three stages stood for the first pass, with
+       no hold margin before routing and the routed margins of release 1.0
+       after it. ``hold-stages`` then found 103 of the tree stage's 184
+       buffers in the partition and 63 of its 213 in the top on paths that
+       meet hold without them, and none made at placement. Release 2.0
+       leaves out the repair after the tree.
+     - gv1 and gv2 (``make GRADE=1200 hold-stages``, run record "1.2 GHz
+       grade: closure for release 2.0"): 613 and 541 hold buffers before,
+       612 and 458 after, against 522 and 481 in rec1. Open: the repair
+       after routing, release 1.0's, also pads paths over its margin (357
+       of 603 in the partition, 220 of 444 in the top)
    * - V2
      - medium
      - The partition's mutants meet the bar exactly (26 of 30 in rel5), and
@@ -516,6 +521,16 @@ at its 1 ps step, within sign-off's 1%. It found V1 and V2.
        catch is listed in the bench's pending list with its number and cause.
      - gs1: 26 of 30 and 17 of 20 in control; gs2: 29 of 30 and 15 of 20,
        the survivors of rel5
+   * - S3
+     - low
+     - As in the review of release 1.2: the four registers
+       ``u_sequencer.load_percentile`` load the clock net of
+       ``u_config_gate``, whose slew stood at 57.0 ps at TT in release 1.2.
+     - None needed: the grade's tree splits that gate into copies, and the
+       registers hang on two of them.
+     - gv2 (``make GRADE=1200 check-clock-net``): at most 28.5 ps at TT,
+       registers clocked at 252.6 to 253.2 ps among neighbours at 251.6 to
+       253.9 ps; closed for the grade
    * - S4
      - low
      - As in the review of release 1.2: no bench run queues a detector pass

@@ -10,8 +10,10 @@ the constraints of both modes, and the partition's Liberty views. The ports
 and registers are specified in the interface specification (section "Top
 ports" and the sections after it).
 
+Releases 1.0 to 1.2 are clocked at 1.125 GHz, and release 2.0 at 1.2 GHz
+with the same pins and outline; section "Release 2.0" gives what differs.
 Measured figures come from run rel3, ``make signoff`` from a clean checkout
-at commit 10e234d, and each names its run. Positions are in um from the
+at commit 10e234d, unless a row names another run. Positions are in um from the
 block's south-west corner, with the block placed R0.
 
 Pins
@@ -578,33 +580,119 @@ The hold slacks of the ``clk`` ports and the setup slacks of the ``reg_clk``
 ports were not compared in run rel3, since no path in sign-off's reports
 gives the clock arrival at the reference register that they need.
 
-1.2 GHz grade
--------------
+Release 2.0
+-----------
 
-The 1.2 GHz grade (specification, section "1.2 GHz grade") keeps release
-1.0's outlines, pin sides, pin order and bump plan, so it fits the same place
-in the SoC's floorplan. Its clocks differ, and with them the insertion delay
-that the SoC balances against. Figures are those of the grade's first
-sign-off (run gs2) and flat timing (run go1). The grade has no hand-off
-views yet.
+Release 2.0, the 1.2 GHz grade (specification, section "1.2 GHz grade"), is
+a drop-in for release 1.2 in pins and outline. It keeps release 1.0's
+outlines, pin sides, pin order, supply straps and bump plan, so it takes the
+same place in the SoC's floorplan and the same bumps. Its function and
+register map are release 1.2's. Its clocks, its insertion delays and its
+power differ, and this section gives them. The figures are those of the
+whole sign-off runs gs3 and gs4, the flat timing and own checks of run go2
+and the hand-off of run gh1, which run rel9 repeated from a clean checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - functional mode
-     - insertion delay at SS, TT, FF
+     - shift mode
    * - ``clk``
      - 1.2 GHz (833.3 ps), 50% duty
-     - 351.4, 273.6, 232.1 ps
+     - 100 MHz (10 ns)
    * - ``reg_clk``
-     - 600 MHz (1,666.6 ps), ``clk`` divided by two outside the block,
-       rising with every second rising edge of ``clk``
-     - 402.3, 298.0, 242.6 ps
+     - 600 MHz (1,666.6 ps), exactly twice the ``clk`` period: ``clk``
+       divided by two outside the block, rising with every second rising
+       edge of ``clk`` at the pins
+     - the same 100 MHz clock as ``clk``, in phase
 
-In shift both clocks run at 100 MHz as in the releases. Flat hold is
-+7.29 ps at FF, so skew between the ``clk`` and ``reg_clk`` pins must stay
-below 7 ps. The top's own drop is 1.868% against its share of 2.0%.
+``reg_clk`` must be derived from ``clk`` by an exact division by two. The
+block's constraints give the period once and define ``reg_clk`` as twice it,
+so a crossing from ``clk`` to ``reg_clk`` is timed against one ``clk`` period;
+a ``reg_clk`` that is not exactly twice the period leaves such paths with no
+margin (design review, row G1). Uncertainty, derates and the port budgets in
+ps are those of release 1.2, and each budget is a larger share of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and registers
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk``, the top's registers
+     - 310.5 ps
+     - 241.7 ps
+     - 205.2 ps
+     - gs4
+   * - ``reg_clk``, the top's registers
+     - 343.5 ps
+     - 250.4 ps
+     - 201.2 ps
+     - gs4
+   * - ``clk``, the registers of both levels
+     - 305.4 ps
+     - not run
+     - 202.6 ps
+     - go2, flat
+   * - ``clk`` of ``nlss_diffusion``, its own registers
+     - 146.3 ps
+     - 109.4 ps
+     - 90.3 ps
+     - gs3
+
+The port registers of ``clk`` lie within 12.8 ps of their mean at SS, and
+those of ``reg_clk`` within 1.7 ps (gs4), against 5% of each period, 41.7 ps
+and 83.3 ps. Timed flat, hold is +7.87 ps at FF in both modes (go2), so the
+skew that the SoC leaves between the ``clk`` and ``reg_clk`` pins must stay
+below 7 ps in either direction. Setup is +28.68 ps at SS flat.
+
+The supply and bumps are release 1.2's (section "Power"). The heaviest load
+at 1.2 GHz, the workload's first pass, is 275.4 mW by the combined check at
+the measured load and 344.3 mW at 1.25 times it (go2); full-load power from
+the bench's own activity is 167.70 mW, idle 2.67% of the full load's cell
+power and two partitions bypassed 46.3% of the full load (go2). These rest on
+the macros' power as the specification states it for the grade, so they are
+estimates. The grade's shares of the drop are 2.0% for the top's grid and
+0.4% for the partition's, and each level meets its own: 1.867% and 0.237% in
+sign-off (gs4, gs3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block's combined drop, run go2
+     - left to the SoC
+   * - VDD
+     - 3% (21.0 mV)
+     - 2.583% (18.08 mV), at ``u_diffusion2``
+     - 0.417% (2.92 mV)
+   * - VSS
+     - 3% (21.0 mV)
+     - 2.510% (17.57 mV), at ``u_diffusion3``
+     - 0.490% (3.43 mV)
+
+The SoC has less of the drop left than with release 1.0, 0.579% and 0.601%
+in run rel3, since the grade draws more current through the same grid.
+
+The hand-off views of release 2.0 are in ``build/g1200/handoff``, made by
+``make GRADE=1200 handoff``, with the folders ``nlss_diffusion`` and
+``nlss_top`` named by their modules as release 1.0's, and the reports in
+``reports``. Each file is of the same kind as in section "Hand-off views" and
+read back in the same way. The partition's views hold the wires that the
+layout flow extracted, and the top's views its hand-off parasitics with the
+partition's view of the same corner. In run gh1 every
+read-back passed, 22 in all, and the bad inputs failed for their own causes.
+The top's slow view lay within 3.9 ps of the grade top's own sign-off (gs4)
+at the eight port figures that it compares, the largest at the setup of
+``m_axis_tvalid``; as for release 1.0, the hold of the ``clk`` ports and the
+setup of the ``reg_clk`` ports were not compared. The top's netlist has 8
+scan chains of 2,568 or 2,569 flops, 20,549 in all, of which chains 1, 3, 4,
+6 and 7 invert, and the partition's 4 chains of 1,004 or 1,005 flops, 4,018
+in all, of which chains 1 and 3 invert.
 
 Watch points
 ------------

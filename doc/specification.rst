@@ -701,9 +701,12 @@ functional and the shift constraints as two modes, each with a scene at
 every corner of the session, so that repair sees ``scan_en`` switch in
 shift. At placement ``scan_en`` gets the port buffer that ``buffer_ports``
 leaves out of a port held constant in a mode, and hold is repaired in both
-modes at placement, after the clock tree and after routing. Release 1.0's
-flow reads the functional constraints alone, as before, so that its layouts
-rebuild unchanged.
+modes at placement and after routing. Release 2.0 leaves out the repair
+after the clock tree, which ran on estimated wires and put 103 of its 184
+hold buffers in the partition and 63 of its 213 in the top on paths that
+meet hold without any (run record "1.2 GHz grade: closure for release 2.0").
+Release 1.0's flow reads the functional constraints alone, as before, so
+that its layouts rebuild unchanged.
 
 Releases
 --------

@@ -533,6 +533,83 @@ files made the run.
      - 0
      - equal to gs1, gs2, go1
      - README
+   * - gr1
+     - 11f3315
+     - ``nlss_diffusion_1200``
+     - whole sign-off run with ``--release`` on gs1's layout: SIGNOFF PASS, 29 checks passed, die area 13,064.7 um2 (at most 13,065)
+     - +31.2
+     - 0
+     - +10.1 (shift +10.1)
+     - none
+     - 0
+     - as gs1
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - gr2
+     - 11f3315
+     - ``nlss_top_1200``
+     - whole sign-off run with ``--release`` on gs2's layout: SIGNOFF PASS, 30 checks passed, die area 79,599.6 um2 (at most 79,600)
+     - +40.2
+     - 0
+     - +7.3 (shift +7.3)
+     - none
+     - 0
+     - as gs2
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - gv1
+     - 61a8915
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - ``hold-stages`` on gs1's and gs2's layouts: 613 and 541 hold buffers, 103 of the tree stage's 184 and 63 of its 213 on paths that meet hold without them
+     - as gs1, gs2
+     - 0
+     - as gs1, gs2
+     - none
+     - 0
+     - 18,588 and 15,914 cells
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - gv2
+     - 61a8915
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - both levels laid out again without hold repair after the tree (DEFs 82a09f18a588, e0adf89315e3), and ``hold-stages``, ``check-clock-net``: 612 and 458 hold buffers; 28.5 ps of clock slew at TT on the nets of ``u_sequencer.load_percentile``
+     - as gs3, gs4
+     - 0
+     - as gs3, gs4
+     - none
+     - 0
+     - 18,587 and 15,661 cells
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - gs3
+     - 89b231c
+     - ``nlss_diffusion_1200``
+     - whole sign-off run with ``--record`` on gv2's layout: SIGNOFF PASS, 28 checks passed
+     - +31.1
+     - 0
+     - +10.1 (shift +10.1)
+     - none
+     - 0
+     - 18,587 cells, 57.8%
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - gs4
+     - 89b231c
+     - ``nlss_top_1200``
+     - whole sign-off run with ``--record`` on gv2's layout, levels reading gs3: SIGNOFF PASS, 29 checks passed
+     - +73.9
+     - 0
+     - +7.9 (shift +7.9)
+     - none
+     - 0
+     - 15,661 cells, 74.9%
+     - `1.2 GHz grade: closure for release 2.0`_
+   * - go2
+     - 89b231c
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - own checks on gv2's layouts and the runs gs3, gs4: flat timing and skew, scan, thresholds, floorplan, four-state, clock gating, latency, clock net, hold stages, power, combined drop; all passed
+     - flat +28.68
+     - 0
+     - flat +7.87 (shift +7.87)
+     - none
+     - 0
+     - power 167.70 mW, idle 2.67%, bypass 46.3%, drop 2.58% at 1.25 x
+     - `1.2 GHz grade: closure for release 2.0`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -549,3 +626,4 @@ files made the run.
 .. include:: nlss_diffusion_eco.rst
 .. include:: grade_1200_first_placement.rst
 .. include:: grade_1200_first_signoff.rst
+.. include:: grade_1200_closure.rst
