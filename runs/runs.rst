@@ -610,6 +610,28 @@ files made the run.
      - 0
      - power 167.70 mW, idle 2.67%, bypass 46.3%, drop 2.58% at 1.25 x
      - `1.2 GHz grade: closure for release 2.0`_
+   * - gh1
+     - b293342
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - ``make GRADE=1200 handoff`` and ``reports-bad`` on gv2's layouts: 22 read-back checks passed, the top's slow view within 3.9 ps of gs4 at eight port figures, the reports' bad inputs failed
+     - as gs3, gs4
+     - 0
+     - as gs3, gs4
+     - none
+     - 0
+     - drop 2.583% at 1.25 x, full load 167.71 mW
+     - release notes 2.0
+   * - rel9
+     - 3335b2a
+     - all six
+     - ``make signoff`` from a clean checkout, 128 minutes: 28 steps passed, release 1.0's three ``scan_en`` steps OPEN, none failed; ``nlss_diffusion_1200`` and ``nlss_top_1200`` SIGNOFF PASS with the release bars (29 and 30 checks), releases 1.2 SIGNOFF PASS (30 and 32 checks)
+     - as gs3, gs4, rel5
+     - 0
+     - as gs3, gs4, rel5
+     - none
+     - 0
+     - DEFs equal to rel5's and gv2's; the grade's own checks and hand-off as go2 and gh1
+     - README
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
