@@ -81,8 +81,8 @@ Open:
 
 ## Use
 
-The landing gate, which `.ci/run` calls (31 steps, 20 minutes at commit
-89b231c beside the grade's sign-off runs):
+The landing gate, which `.ci/run` calls (31 steps, 17 minutes on a clean
+clone at commit 9371a0a):
 
     make ci
 
