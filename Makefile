@@ -1130,3 +1130,22 @@ check-latency-bad: $(LATENCY_PATCH)
 	@cp --parents $(RTL_nlss_diffusion) $(LATENCY)/bad/src && patch -p1 -s -d $(LATENCY)/bad/src < $(LATENCY_PATCH)
 	@$(call expect_fail,$(call latency_run,$(addprefix $(LATENCY)/bad/src/,$(RTL_nlss_diffusion)),32,$(LATENCY)/bad/sim_slow),$(LATENCY)/bad/slow_output.log,latency nlss_diffusion,4 rows + 34 cycles (limit 32))
 	@$(call expect_fail,$(call latency_run,$(RTL_nlss_diffusion),22,$(LATENCY)/bad/sim_limit),$(LATENCY)/bad/limit_22.log,latency nlss_diffusion,4 rows + 24 cycles (limit 22))
+
+# a register-port reset alone with detector passes queued, on release 1.1's sources as the grade copies them and
+# against the copy's model
+ifeq ($(GRADE),)
+.PHONY: check-register-reset
+check-register-reset:
+	@$(MAKE) --no-print-directory GRADE=1200 $@
+else
+REGISTER_RESET := $(CHECKS)/register_reset
+REGISTER_RESET_CASE := $(REGISTER_RESET)/case
+register_reset_run = $(call four_state_sim,nlss_register_reset_tb,$(1) $(MACRO_MODELS) \
+  tests/register_reset/nlss_register_reset_tb.sv +case=$(REGISTER_RESET_CASE) +period_ns=$(BENCH_PERIOD_NS),$(RTL_CELL_MODELS),$(2))
+$(REGISTER_RESET_CASE)/passes.hex: $(BUILD)/src.stamp $(call hash,tests/register_reset/make_case.py)
+	@mkdir -p $(REGISTER_RESET)
+	@$(PYTHON) tests/register_reset/make_case.py --model $(GRADE_SRC)/model --output $(@D) > $(REGISTER_RESET)/case.log
+.PHONY: check-register-reset
+check-register-reset: $(REGISTER_RESET_CASE)/passes.hex
+	@$(call timed,$(call verdict,$(call register_reset_run,$(RTL_nlss_top),$(REGISTER_RESET)/sim),$(REGISTER_RESET)/register_reset.log,register_reset),register_reset,checks)
+endif
