@@ -1132,20 +1132,25 @@ check-latency-bad: $(LATENCY_PATCH)
 	@$(call expect_fail,$(call latency_run,$(RTL_nlss_diffusion),22,$(LATENCY)/bad/sim_limit),$(LATENCY)/bad/limit_22.log,latency nlss_diffusion,4 rows + 24 cycles (limit 22))
 
 # a register-port reset alone with detector passes queued, on release 1.1's sources as the grade copies them and
-# against the copy's model
+# against the copy's model. Bad input: the copy without the reset's clear of DET_THRESHOLD and DET_SHIFT
 ifeq ($(GRADE),)
-.PHONY: check-register-reset
-check-register-reset:
+.PHONY: check-register-reset check-register-reset-bad
+check-register-reset check-register-reset-bad:
 	@$(MAKE) --no-print-directory GRADE=1200 $@
 else
 REGISTER_RESET := $(CHECKS)/register_reset
 REGISTER_RESET_CASE := $(REGISTER_RESET)/case
+REGISTER_RESET_PATCH := tests/cases/register_reset/detector_registers_kept.patch
 register_reset_run = $(call four_state_sim,nlss_register_reset_tb,$(1) $(MACRO_MODELS) \
   tests/register_reset/nlss_register_reset_tb.sv +case=$(REGISTER_RESET_CASE) +period_ns=$(BENCH_PERIOD_NS),$(RTL_CELL_MODELS),$(2))
 $(REGISTER_RESET_CASE)/passes.hex: $(BUILD)/src.stamp $(call hash,tests/register_reset/make_case.py)
 	@mkdir -p $(REGISTER_RESET)
 	@$(PYTHON) tests/register_reset/make_case.py --model $(GRADE_SRC)/model --output $(@D) > $(REGISTER_RESET)/case.log
-.PHONY: check-register-reset
+.PHONY: check-register-reset check-register-reset-bad
 check-register-reset: $(REGISTER_RESET_CASE)/passes.hex
 	@$(call timed,$(call verdict,$(call register_reset_run,$(RTL_nlss_top),$(REGISTER_RESET)/sim),$(REGISTER_RESET)/register_reset.log,register_reset),register_reset,checks)
+check-register-reset-bad: $(REGISTER_RESET_CASE)/passes.hex $(REGISTER_RESET_PATCH)
+	@rm -rf $(REGISTER_RESET)/bad && mkdir -p $(REGISTER_RESET)/bad/src
+	@cp -r $(GRADE_SRC)/rtl $(REGISTER_RESET)/bad/src && patch -p1 -s -d $(REGISTER_RESET)/bad/src < $(REGISTER_RESET_PATCH)
+	@$(call expect_fail,$(call register_reset_run,$(patsubst $(GRADE_SRC)/%,$(REGISTER_RESET)/bad/src/%,$(RTL_nlss_top)),$(REGISTER_RESET)/bad/sim),$(REGISTER_RESET)/bad/register_reset.log,register_reset,cand words of A1 B1 C1 differ)
 endif
