@@ -55,12 +55,13 @@ step eco_layout make final-nlss_top_eco final-nlss_diffusion_eco
 step early_eco_partition make early-nlss_diffusion_eco
 step early_eco make early-nlss_top_eco
 
-# the 1.2 GHz grade: its copy of the sources, the partition's latency, the partition placed and proved equal to
-# its RTL, its floorplan, scan and threshold targets, and sign-off's early checks on both placed levels, the top's
-# with the routed partition's views
+# the 1.2 GHz grade: its copy of the sources, the partition's latency, a register-port reset with detector passes
+# queued, the partition placed and proved equal to its RTL, its floorplan, scan and threshold targets, and
+# sign-off's early checks on both placed levels, the top's with the routed partition's views
 step latency make check-latency check-latency-bad
 step grade_sources make GRADE=1200 grade-src
 step grade_latency make GRADE=1200 check-latency
+step grade_register_reset make GRADE=1200 check-register-reset check-register-reset-bad
 step grade_place_partition make GRADE=1200 place-nlss_diffusion
 step grade_equivalence_partition make GRADE=1200 equivalence-nlss_diffusion
 step grade_floorplan_partition make GRADE=1200 check-floorplan-nlss_diffusion
