@@ -427,8 +427,9 @@ shift mode and of release 1.1's ECO.
        at 0. The interface specification said so for P alone.
      - The interface specification's row on a register-port reset with
        descriptors queued names both registers.
-     - open: no bench run queues a detector pass over a register-port
-       reset
+     - ``make check-register-reset``, a test outside the locked bench on
+       release 1.1's sources as the 1.2 GHz grade copies them (see the row
+       S4 of the grade); bad input ``check-register-reset-bad``
 
 Review of the 1.2 GHz grade
 ---------------------------
@@ -535,5 +536,15 @@ at its 1 ps step, within sign-off's 1%. It found V1 and V2.
      - low
      - As in the review of release 1.2: no bench run queues a detector pass
        over a register-port reset.
-     - None while the bench is locked for the grade.
-     - open
+     - A directed test outside the locked bench queues eight detector
+       passes with their own values and resets the register port alone in
+       the middle of a pass, in the ``reg_clk`` cycle after a write's
+       response and in the cycle after a write's handshake, with a write in
+       the first cycle after each reset.
+     - ``make check-register-reset`` passes at commit 9d908c8. The three
+       passes queued over a reset run with the cleared register at 0 and
+       the rewritten one at its new value, the others with their own
+       values, and every candidate, marker, output beat and register read
+       equals the model's and the interface specification's. The bad input
+       without the reset's clear (``check-register-reset-bad``) changes the
+       candidates of all three passes

@@ -64,13 +64,13 @@ run with its commit and its record.
 ## Status
 
 Closed: releases 1.0, 1.1 and 1.2 as their release notes give them; release
-2.0 with its closure, release bars, hand-off views, reports and notes.
+2.0 with its closure, release bars, hand-off views, reports and notes; a
+detector pass queued over a register-port reset (design review, row S4),
+tested outside the locked bench by `make check-register-reset`.
 
 Open:
 - Release 1.0's own `scan_en` items (`signoff/pending`), since its layouts
   stay as they are; releases 1.2 and 2.0 have none.
-- No bench run queues a detector pass over a register-port reset (design
-  review, row S4); the bench is locked.
 - The repair of hold after routing, release 1.0's, puts buffers on paths
   that meet its margin without them (design review, row V1 of the grade).
 - The top's mean clock arrival fell by 41 ps at SS when the grade's hold
@@ -82,15 +82,17 @@ Open:
 ## Use
 
 The landing gate, which `.ci/run` calls (31 steps, 17 minutes on a clean
-clone at commit 9371a0a):
+clone at commit 9371a0a; the 32nd step since then, the register-port reset
+test with its bad input, took 3 seconds on a clean clone at commit 9d908c8):
 
     make ci
 
 It checks the model's cases, runs sign-off's function checks and coverage on
 the RTL of both source releases, places both levels of release 1.0 and the
 grade, proves the placed partitions equal to their RTL, runs the floorplan,
-scan, threshold, four-state, clock-gating and latency checks, makes the ECOs
-of releases 1.1 and 1.2, and runs sign-off's early checks on each layout.
+scan, threshold, four-state, clock-gating, latency and register-port reset
+checks, makes the ECOs of releases 1.1 and 1.2, and runs sign-off's early
+checks on each layout.
 
 The whole sign-off, outside the landing gate (128 minutes in run rel9):
 
