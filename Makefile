@@ -1154,3 +1154,8 @@ check-register-reset-bad: $(REGISTER_RESET_CASE)/passes.hex $(REGISTER_RESET_PAT
 	@cp -r $(GRADE_SRC)/rtl $(REGISTER_RESET)/bad/src && patch -p1 -s -d $(REGISTER_RESET)/bad/src < $(REGISTER_RESET_PATCH)
 	@$(call expect_fail,$(call register_reset_run,$(patsubst $(GRADE_SRC)/%,$(REGISTER_RESET)/bad/src/%,$(RTL_nlss_top)),$(REGISTER_RESET)/bad/sim),$(REGISTER_RESET)/bad/register_reset.log,register_reset,cand words of A1 B1 C1 differ)
 endif
+
+# a grade's rules that build on the release's, read once those are defined
+ifneq ($(GRADE),)
+include $(wildcard grades/$(GRADE).rules.mk)
+endif

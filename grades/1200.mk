@@ -46,7 +46,27 @@ grade_inputs = $(GRADE_FLOW)/$(1).tcl $(SDC_DIR)/$(1).shift.sdc
 signoff-nlss_diffusion early-nlss_diffusion signoff-nlss_top early-nlss_top: $(BUILD)/nlss_diffusion.json $(BUILD)/nlss_top.json
 $(SIGNOFF_RUNS)/$(LEVEL_nlss_diffusion)/report.json: $(BUILD)/nlss_diffusion.json
 
-# hand-off views and reports of the grade's two levels alone, without the release ECO levels
-HANDOFF_LEVELS := nlss_diffusion nlss_top
-HANDOFF_TOPS := nlss_top
-HANDOFF_REPORTS := reports
+# hand-off views and reports of the grade's levels, release 2.0's and release 2.1's recovered ones, without the
+# release ECO levels of 1.1 and 1.2
+HANDOFF_LEVELS := nlss_diffusion nlss_top nlss_diffusion_1200_eco nlss_top_1200_eco
+HANDOFF_TOPS := nlss_top nlss_top_1200_eco
+HANDOFF_REPORTS := reports reports-recovered
+MODULE_nlss_diffusion_1200_eco := nlss_diffusion
+MODULE_nlss_top_1200_eco := nlss_top
+BLOCK_LEFS_nlss_top_1200_eco := $(BUILD)/nlss_top_1200_eco/nlss_diffusion.lef
+ABSTRACT_nlss_diffusion_1200_eco := $(BUILD)/nlss_top_1200_eco/nlss_diffusion.lef
+ABSTRACT_nlss_top_1200_eco := $(BUILD)/nlss_top_1200_eco/final.lef
+LAYOUT_LEFS_nlss_diffusion_1200_eco = $(LAYOUT_LEFS_nlss_diffusion)
+LAYOUT_LEFS_nlss_top_1200_eco = $(STDCELL_LEFS) $(call macro_lefs,nlss_top) $(BLOCK_LEFS_nlss_top_1200_eco)
+TOP_METAL_nlss_diffusion_1200_eco := 6
+TOP_METAL_nlss_top_1200_eco := 9
+SCAN_HANDOFF_nlss_diffusion_1200_eco := $(BUILD)/nlss_diffusion_1200_eco/handoff.v
+SCAN_HANDOFF_nlss_top_1200_eco := $(BUILD)/nlss_top_1200_eco/handoff.v $(BUILD)/nlss_diffusion_1200_eco/handoff.v
+SCAN_CHAINS_nlss_diffusion_1200_eco = $(SCAN_CHAINS_nlss_diffusion)
+SCAN_CHAINS_nlss_top_1200_eco = $(SCAN_CHAINS_nlss_top)
+MACROS_nlss_diffusion_1200_eco := $(MACROS_nlss_diffusion)
+MACROS_nlss_top_1200_eco := $(MACROS_nlss_top)
+PARTITION_OF_nlss_top_1200_eco := $(BUILD)/nlss_diffusion_1200_eco
+PARTITION_OF_$(BUILD)/nlss_top_1200_eco := $(BUILD)/nlss_diffusion_1200_eco
+HANDOFF_PARTITION_OF_nlss_top_1200_eco := nlss_diffusion_1200_eco
+
