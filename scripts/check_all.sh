@@ -71,6 +71,12 @@ step grade_early_partition make GRADE=1200 early-nlss_diffusion
 step grade_place_top make GRADE=1200 place-nlss_top
 step grade_early_top make GRADE=1200 early-nlss_top
 
+# release 2.1: the recovery's stages on the grade's routed partition and top, and sign-off's early checks on both
+step grade_recovery_partition make GRADE=1200 recover-nlss_diffusion
+step grade_early_recovered_partition make GRADE=1200 early-nlss_diffusion_1200_eco
+step grade_recovery_top make GRADE=1200 recover-nlss_top
+step grade_early_recovered_top make GRADE=1200 early-nlss_top_1200_eco
+
 echo "checks:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -92,6 +92,10 @@ start_step grade_layouts make GRADE=1200 final-nlss_diffusion gds-nlss_diffusion
   gds-nlss_top
 wait_for grade_layouts
 
+# release 2.1: power and area recovered by ECO on the grade's routed levels, with the recovered partition's stream,
+# views and abstract
+start_step grade_recovery after grade_layouts make GRADE=1200 recovered
+
 # the power runs of releases 1.0 and 1.2, three netlist simulations each, side by side on one thread each;
 # the netlist checks and hold classes beside them
 start_step power after layouts make -j 3 THREADS=1 CHECK_STAGE=final POWER=build/power_final check-power
@@ -108,6 +112,10 @@ start_step grade_power after grade_layouts make GRADE=1200 -j 3 THREADS=1 CHECK_
 start_step grade_checks after grade_layouts make GRADE=1200 CHECK_STAGE=final CHECKS=build/g1200/checks_final \
   check-scan-nlss_diffusion check-scan-nlss_top check-vt check-floorplan-final check-xprop check-gating check-latency \
   check-clock-net hold-stages hold-stages-bad
+wait_for grade_recovery
+start_step grade_recovered_power after grade_recovery make GRADE=1200 -j 3 THREADS=1 check-power-recovered
+start_step grade_recovered_checks after grade_recovery make GRADE=1200 check-floorplan-recovered check-scan-recovered \
+  check-vt-recovered check-clock-net-recovered hold-stages-recovered
 
 # the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports;
 # the grade's runs, release 2.0, with the release bars
@@ -115,7 +123,9 @@ start_step signoff_partition after layouts whole_run nlss_diffusion signoff-nlss
 start_step signoff_partition_eco after eco_layout whole_run nlss_diffusion_eco signoff-nlss_diffusion_eco
 start_step signoff_grade_partition after grade_layouts whole_run nlss_diffusion_1200 GRADE=1200 SIGNOFF_FLAGS=--release \
   signoff-nlss_diffusion
-wait_for signoff_partition signoff_partition_eco signoff_grade_partition
+start_step signoff_recovered_partition after grade_recovery whole_run nlss_diffusion_1200_eco GRADE=1200 \
+  SIGNOFF_FLAGS=--release signoff-nlss_diffusion_1200_eco
+wait_for signoff_partition signoff_partition_eco signoff_grade_partition signoff_recovered_partition
 start_step signoff_top after layouts whole_run nlss_top signoff-nlss_top
 start_step signoff_eco after eco_layout whole_run nlss_top_eco signoff-nlss_top_eco
 
@@ -124,14 +134,19 @@ wait_for signoff_top
 start_step flat make check-flat-timing-func-slow check-flat-timing-func-fast check-flat-skew check-flat-bad
 open_key[flat_shift]=flat_timing_shift
 start_step flat_shift make check-flat-timing-shift-slow check-flat-timing-shift-fast
+
+# the grade's tops after the releases' tops, since three at once would not fit the machine's memory, release 2.0's
+# in the place of release 1.0's and release 2.1's in the place of release 1.2's, then their flat timing in both
+# modes and skew
+start_step signoff_grade_top after grade_layouts whole_run nlss_top_1200 GRADE=1200 SIGNOFF_FLAGS=--release signoff-nlss_top
 wait_for signoff_eco
 start_step flat_eco make check-flat-eco
-
-# the grade's top after the releases' tops, since three at once would not fit the machine's memory, then its
-# flat timing in both modes and skew
-start_step signoff_grade_top after grade_layouts whole_run nlss_top_1200 GRADE=1200 SIGNOFF_FLAGS=--release signoff-nlss_top
+start_step signoff_recovered_top after grade_recovery whole_run nlss_top_1200_eco GRADE=1200 SIGNOFF_FLAGS=--release \
+  signoff-nlss_top_1200_eco
 wait_for signoff_grade_top
 start_step grade_flat make GRADE=1200 check-flat-timing check-flat-skew
+wait_for signoff_recovered_top
+start_step grade_recovered_flat make GRADE=1200 check-flat-recovered
 
 # the combined drop of each top, which takes its power runs' activity of the workload
 wait_for power power_eco
@@ -139,11 +154,13 @@ start_step ir_combined after power make check-ir check-ir-bad
 start_step ir_combined_eco after power_eco make check-ir-eco
 wait_for grade_power
 start_step grade_ir after grade_power make GRADE=1200 check-ir
+wait_for grade_recovered_power
+start_step grade_recovered_ir after grade_recovered_power make GRADE=1200 check-ir-recovered
 
 # hand-off views of releases 1.0 and 1.2 and of the grade, each read back, and the IR and power reports, with their
 # checksums; the reports' generators must fail on bad inputs
 wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes \
-  grade_checks grade_flat grade_ir
+  grade_checks grade_flat grade_ir grade_recovered_checks grade_recovered_flat grade_recovered_ir
 start_step handoff make handoff
 start_step grade_handoff make GRADE=1200 handoff
 wait_for handoff grade_handoff
