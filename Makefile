@@ -963,6 +963,25 @@ check-ir-bad:
 	  if ! echo "$$line" | grep -Eq '^FAIL ir combined: [0-9.]+% at '; then \
 	  echo "FAIL ir combined: $(IR_BAD_BUMPS) was not caught, see $(IR)/bad_bumps/check.log"; exit 1; fi
 
+# the top's clock trees at one corner with its extracted wires and the partition's view of that corner: tree
+# cells, levels and wire from the clock port, and the arrival of every sink; TREE_BUILD may name the build of
+# another commit
+CLOCK_TREES := $(BUILD)/clock_trees
+TREE_BUILD ?= $(BUILD)
+TREE_NAME ?= $(notdir $(TREE_BUILD))
+TREE_CORNER ?= SS
+tree_view_SS := slow
+tree_view_TT := typical
+tree_view_FF := fast
+.PHONY: clock-trees
+clock-trees:
+	@mkdir -p $(CLOCK_TREES)
+	@LIBS="$(subst _SS_,_$(TREE_CORNER)_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top) $(TREE_BUILD)/nlss_diffusion/final_$(tree_view_$(TREE_CORNER)).lib" \
+	  DB=$(TREE_BUILD)/nlss_top/final.odb SDC=$(SDC_DIR)/nlss_top.func.sdc SPEF=$(TREE_BUILD)/nlss_top/final.spef \
+	  OUT=$(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).tsv \
+	  $(call layout,scripts/clock_trees.tcl,$(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).log) > /dev/null
+	@grep -v '^\[' $(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).log | tee $(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).txt
+
 # clock slew at the typical corner and rising arrival of named registers and of the other registers on their
 # clock nets, in a routed top with its partition's typical view (design review, row S3); release 1.2's top,
 # whose net carries 57.0 ps, must fail a limit of 50 ps
