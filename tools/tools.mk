@@ -81,3 +81,7 @@ activity_trace_options = --trace-saif --trace-underscore tools/activity_trace.vl
 
 # power and timing in OpenSTA alone, which needs no layout database
 sta_batch = sta -threads $(THREADS) -no_splash -exit $(1)
+
+# option of the router's hold repair that pads only the ends under the margin; without it the repair also keeps
+# slack in hand at ends that meet the margin narrowly
+HOLD_MISSED_ONLY := -hold_missed_only
