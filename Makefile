@@ -963,6 +963,28 @@ check-ir-bad:
 	  if ! echo "$$line" | grep -Eq '^FAIL ir combined: [0-9.]+% at '; then \
 	  echo "FAIL ir combined: $(IR_BAD_BUMPS) was not caught, see $(IR)/bad_bumps/check.log"; exit 1; fi
 
+# the routed hold repair of a level again from its tree database, with the repair's input saved and HOLD_OPTIONS
+# added (for example $(HOLD_MISSED_ONLY)); the input and the routed result are timed in the repair's session and
+# with one corner and mode a session
+HOLD_PROBE := $(BUILD)/hold_probe
+HOLD_PROBE_LEVEL ?= nlss_diffusion
+HOLD_OPTIONS ?=
+HOLD_PROBE_NAME ?= $(HOLD_PROBE_LEVEL)$(if $(HOLD_OPTIONS),_options)
+hold_probe_dir = $(HOLD_PROBE)/$(HOLD_PROBE_NAME)
+hold_probe_env = $(if $(filter nlss_top,$(HOLD_PROBE_LEVEL)),$(top_fast_libs)) $(call stage_env,$(HOLD_PROBE_LEVEL),,7_cts,)
+hold_timing = $(hold_probe_env) DB=$(1) OUT=$(hold_probe_dir)/$(2).txt $(3) \
+  $(call layout,scripts/hold_timing.tcl,$(hold_probe_dir)/$(2).log) | grep '^hold timing\|^reference'
+.PHONY: hold-probe
+hold-probe:
+	@mkdir -p $(hold_probe_dir)/reports
+	@$(hold_probe_env) REPORTS=$(hold_probe_dir)/reports STAGE_OUT=$(hold_probe_dir)/8_route SAVE=$(hold_probe_dir)/input \
+	  HOLD_OPTIONS="$(HOLD_OPTIONS)" $(call layout,scripts/hold_probe.tcl,$(hold_probe_dir)/route.log) > /dev/null
+	@grep 'hold probe\|RSZ-0046\|RSZ-0032\|^ *final' $(hold_probe_dir)/route.log
+	@$(call hold_timing,$(hold_probe_dir)/input,input)
+	@$(call hold_timing,$(hold_probe_dir)/input,input_fast_func,CORNER=fast MODE=func)
+	@for corner in slow fast; do for mode in func shift; do \
+	  $(call hold_timing,$(hold_probe_dir)/8_route,routed_$${corner}_$${mode},CORNER=$$corner MODE=$$mode) || exit 1; done; done
+
 # the top's clock trees at one corner with its extracted wires and the partition's view of that corner: tree
 # cells, levels and wire from the clock port, and the arrival of every sink; TREE_BUILD may name the build of
 # another commit
