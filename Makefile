@@ -963,6 +963,47 @@ check-ir-bad:
 	  if ! echo "$$line" | grep -Eq '^FAIL ir combined: [0-9.]+% at '; then \
 	  echo "FAIL ir combined: $(IR_BAD_BUMPS) was not caught, see $(IR)/bad_bumps/check.log"; exit 1; fi
 
+# the routed hold repair of a level again from its tree database, with the repair's input saved and HOLD_OPTIONS
+# added (for example $(HOLD_MISSED_ONLY)); the input and the routed result are timed in the repair's session and
+# with one corner and mode a session
+HOLD_PROBE := $(BUILD)/hold_probe
+HOLD_PROBE_LEVEL ?= nlss_diffusion
+HOLD_OPTIONS ?=
+HOLD_PROBE_NAME ?= $(HOLD_PROBE_LEVEL)$(if $(HOLD_OPTIONS),_options)
+hold_probe_dir = $(HOLD_PROBE)/$(HOLD_PROBE_NAME)
+hold_probe_env = $(if $(filter nlss_top,$(HOLD_PROBE_LEVEL)),$(top_fast_libs)) $(call stage_env,$(HOLD_PROBE_LEVEL),,7_cts,)
+hold_timing = $(hold_probe_env) DB=$(1) OUT=$(hold_probe_dir)/$(2).txt $(3) \
+  $(call layout,scripts/hold_timing.tcl,$(hold_probe_dir)/$(2).log) | grep '^hold timing\|^reference'
+.PHONY: hold-probe
+hold-probe:
+	@mkdir -p $(hold_probe_dir)/reports
+	@$(hold_probe_env) REPORTS=$(hold_probe_dir)/reports STAGE_OUT=$(hold_probe_dir)/8_route SAVE=$(hold_probe_dir)/input \
+	  HOLD_OPTIONS="$(HOLD_OPTIONS)" $(call layout,scripts/hold_probe.tcl,$(hold_probe_dir)/route.log) > /dev/null
+	@grep 'hold probe\|RSZ-0046\|RSZ-0032\|^ *final' $(hold_probe_dir)/route.log
+	@$(call hold_timing,$(hold_probe_dir)/input,input)
+	@$(call hold_timing,$(hold_probe_dir)/input,input_fast_func,CORNER=fast MODE=func)
+	@for corner in slow fast; do for mode in func shift; do \
+	  $(call hold_timing,$(hold_probe_dir)/8_route,routed_$${corner}_$${mode},CORNER=$$corner MODE=$$mode) || exit 1; done; done
+
+# the top's clock trees at one corner with its extracted wires and the partition's view of that corner: tree
+# cells, levels and wire from the clock port, and the arrival of every sink; TREE_BUILD may name the build of
+# another commit
+CLOCK_TREES := $(BUILD)/clock_trees
+TREE_BUILD ?= $(BUILD)
+TREE_NAME ?= $(notdir $(TREE_BUILD))
+TREE_CORNER ?= SS
+tree_view_SS := slow
+tree_view_TT := typical
+tree_view_FF := fast
+.PHONY: clock-trees
+clock-trees:
+	@mkdir -p $(CLOCK_TREES)
+	@LIBS="$(subst _SS_,_$(TREE_CORNER)_,$(STDCELL_LIBS)) $(call macro_libs,nlss_top) $(TREE_BUILD)/nlss_diffusion/final_$(tree_view_$(TREE_CORNER)).lib" \
+	  DB=$(TREE_BUILD)/nlss_top/final.odb SDC=$(SDC_DIR)/nlss_top.func.sdc SPEF=$(TREE_BUILD)/nlss_top/final.spef \
+	  OUT=$(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).tsv \
+	  $(call layout,scripts/clock_trees.tcl,$(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).log) > /dev/null
+	@grep -v '^\[' $(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).log | tee $(CLOCK_TREES)/$(TREE_NAME)_$(TREE_CORNER).txt
+
 # clock slew at the typical corner and rising arrival of named registers and of the other registers on their
 # clock nets, in a routed top with its partition's typical view (design review, row S3); release 1.2's top,
 # whose net carries 57.0 ps, must fail a limit of 50 ps
