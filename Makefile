@@ -1033,6 +1033,78 @@ reports-bad: $(foreach run,$(POWER_RUNS),$(REPORTS_WORK)/$(run)/units.txt) $(REP
 	@$(call expect_fail,$(call report_power,$(REPORT_BAD_UNITS),$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_unparsed.log,report power,unparsed line)
 	@$(call expect_fail,$(call report_power,$(REPORTS_WORK)/no_such.txt,$(REPORTS_WORK)/bad),$(REPORTS_WORK)/bad/power_missing.log,report power,missing)
 
+# standard-cell power of each level and the whole block by class at the typical corner: clock gates, clock tree
+# buffers, the registers' clock pins, hold buffers, the rest of the data path and leakage by threshold. Classes
+# come from the routed databases and power from the power runs' activity, through one timing session per run
+# that repeats the power check's analysis; no power run is started. The classes must cover every instance and
+# add up to each run's report.
+BREAKDOWN ?= $(BUILD)/power_breakdown
+BREAKDOWN_POWER ?= $(BUILD)/power_final
+BREAKDOWN_RUNS ?= full:workload idle:idle
+BREAKDOWN_DB_nlss_diffusion ?= $(PARTITION)/final.odb
+BREAKDOWN_DB_nlss_top ?= $(TOP)/final.odb
+BREAKDOWN_CLOCKS_nlss_diffusion := clk
+BREAKDOWN_CLOCKS_nlss_top := clk reg_clk
+BREAKDOWN_BASIS ?= final netlists with their extracted wires, on the bench's activity
+BREAKDOWN_TOLERANCE := 0.001
+breakdown_run_names = $(foreach run,$(BREAKDOWN_RUNS),$(word 2,$(subst :, ,$(run))))
+breakdown_inputs = $(BREAKDOWN_POWER)/inputs/nlss_top.v $(BREAKDOWN_POWER)/inputs/nlss_diffusion.v \
+  $(BREAKDOWN_POWER)/inputs/nlss_top.spef $(BREAKDOWN_POWER)/inputs/nlss_diffusion.spef \
+  $(BREAKDOWN_POWER)/$(1)/activity.txt $(BREAKDOWN_POWER)/$(1)/power.txt.json $(BREAKDOWN_POWER)/$(1)/power.txt.instances.json
+require_files = for file in $(1); do [ -s $$file ] || { echo "FAIL $(strip $(2)): missing $$file"; exit 1; }; done
+
+# a stamp of the inputs' checksums, since the databases and runs have rules of their own that this target
+# must not start
+breakdown_stamp = @mkdir -p $(@D) && $(call require_files,$(1),power breakdown) \
+  && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each level's classes, from its database
+define breakdown_class_rules
+$(BREAKDOWN)/classes_$(1).sha: FORCE
+	$$(call breakdown_stamp,$(BREAKDOWN_DB_$(1)))
+$(BREAKDOWN)/classes_$(1).csv: $(BREAKDOWN)/classes_$(1).sha scripts/power_classes.tcl
+	@mkdir -p $$(@D)
+	@( $$(call timed,DESIGN=$(1) DB=$(BREAKDOWN_DB_$(1)) CLOCK_PORTS="$(BREAKDOWN_CLOCKS_$(1))" OUT=$$@.new \
+	  $$(call layout,scripts/power_classes.tcl,$$(@D)/classes_$(1).log) > /dev/null,classes_$(1),$(patsubst $(BUILD)/%,%,$(BREAKDOWN))) ) \
+	  || { grep '^FAIL ' $$(@D)/classes_$(1).log || echo "FAIL power classes $(1): see $$(@D)/classes_$(1).log"; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(LAYOUT_DESIGNS),$(eval $(call breakdown_class_rules,$(level))))
+
+# each run's power by instance and the registers' clock pins
+define breakdown_run_rules
+$(BREAKDOWN)/$(1)/inputs.sha: FORCE
+	$$(call breakdown_stamp,$(call breakdown_inputs,$(1)))
+$(BREAKDOWN)/$(1)/clock_pins.txt: $(BREAKDOWN)/$(1)/inputs.sha \
+  scripts/power_clock_pins.tcl scripts/power_units.tcl scripts/power_report.tcl $(SDC_DIR)/nlss_top.func.sdc
+	@( $$(call timed,LIBS="$$(POWER_LIBS)" TOP=nlss_top PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
+	  NETLISTS="$(BREAKDOWN_POWER)/inputs/nlss_top.v $(BREAKDOWN_POWER)/inputs/nlss_diffusion.v" \
+	  SPEF_TOP=$(BREAKDOWN_POWER)/inputs/nlss_top.spef SPEF_PARTITION=$(BREAKDOWN_POWER)/inputs/nlss_diffusion.spef \
+	  SDC=$(SDC_DIR)/nlss_top.func.sdc ACTIVITY=$(BREAKDOWN_POWER)/$(1)/activity.txt RESULT=$$(@D)/power.txt \
+	  UNITS=$$(@D)/units.txt CLOCK_PINS=$$@.new $$(call sta_batch,scripts/power_clock_pins.tcl) > $$(@D)/session.log 2>&1 \
+	  && grep -q '^PASS ' $$(@D)/session.log && mv $$@.new $$@,session_$(1),$(patsubst $(BUILD)/%,%,$(BREAKDOWN))) ) \
+	  || { grep '^FAIL ' $$(@D)/session.log || echo "FAIL power breakdown: no power by instance of the $(1) run, see $$(@D)/session.log"; exit 1; }
+endef
+$(foreach run,$(call breakdown_run_names),$(eval $(call breakdown_run_rules,$(run))))
+
+# $(call power_breakdown,PARTITION_CLASSES,TOP_CLASSES,RUNS as LABEL:RUN:UNITS,OUT)
+breakdown_run = $(foreach item,$(1),--run $(word 1,$(subst :, ,$(item))) $(word 2,$(subst :, ,$(item))) \
+  $(word 3,$(subst :, ,$(item))) $(dir $(word 3,$(subst :, ,$(item))))clock_pins.txt \
+  $(BREAKDOWN_POWER)/$(word 2,$(subst :, ,$(item)))/power.txt.json \
+  $(BREAKDOWN_POWER)/$(word 2,$(subst :, ,$(item)))/power.txt.instances.json)
+power_breakdown = $(PYTHON) scripts/power_breakdown.py --classes nlss_diffusion=$(1) --classes nlss_top=$(2) \
+  --top nlss_top --partition-master nlss_diffusion $(call breakdown_run,$(3)) \
+  --tolerance $(BREAKDOWN_TOLERANCE) --basis "$(BREAKDOWN_BASIS)" --out $(4)
+breakdown_classes = $(BREAKDOWN)/classes_nlss_diffusion.csv $(BREAKDOWN)/classes_nlss_top.csv
+breakdown_runs = $(foreach run,$(BREAKDOWN_RUNS),$(run):$(BREAKDOWN)/$(word 2,$(subst :, ,$(run)))/units.txt)
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(breakdown_classes) \
+  $(foreach run,$(call breakdown_run_names),$(BREAKDOWN)/$(run)/clock_pins.txt)
+	@$(call timed,$(call verdict,$(call power_breakdown,$(BREAKDOWN)/classes_nlss_diffusion.csv,$(BREAKDOWN)/classes_nlss_top.csv,$(breakdown_runs),$(BREAKDOWN)),$(BREAKDOWN)/breakdown.log,power breakdown),breakdown,$(patsubst $(BUILD)/%,%,$(BREAKDOWN)))
+	@sed -n '/^Standard-cell/,/^PASS /p' $(BREAKDOWN)/breakdown.log | grep -v '^PASS '
+
+
 # own checks of release 1.2 on the final layouts of release 1.1's top and the ECO partition: the floorplan targets,
 # scan shift through both levels, thresholds, flat timing and skew beside the whole sign-off runs, power of the
 # three runs with the bench of 1.1, and the combined drop, each in folders of their own

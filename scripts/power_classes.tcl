@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> threshold
   if {[$master isBlock]} {
     set class block
-  } elseif {[$master getType] ne "CORE"} {
+  } elseif {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     set class physical
   } elseif {[dict exists $clock_cells $name]} {
     set class [dict get $clock_cells $name]
