@@ -1104,6 +1104,17 @@ power-breakdown: $(breakdown_classes) \
 	@$(call timed,$(call verdict,$(call power_breakdown,$(BREAKDOWN)/classes_nlss_diffusion.csv,$(BREAKDOWN)/classes_nlss_top.csv,$(breakdown_runs),$(BREAKDOWN)),$(BREAKDOWN)/breakdown.log,power breakdown),breakdown,$(patsubst $(BUILD)/%,%,$(BREAKDOWN)))
 	@sed -n '/^Standard-cell/,/^PASS /p' $(BREAKDOWN)/breakdown.log | grep -v '^PASS '
 
+# bad inputs: a register left out of the partition's classes, a run without its power by instance, the full
+# run's cells against the idle run's report, and a level without its database
+power-breakdown-bad: power-breakdown
+	@rm -rf $(BREAKDOWN)/bad && mkdir -p $(BREAKDOWN)/bad
+	@awk -F, '$$3 == "register" && !dropped { dropped = 1; next } { print }' $(BREAKDOWN)/classes_nlss_diffusion.csv \
+	  > $(BREAKDOWN)/bad/classes_nlss_diffusion.csv
+	@$(call expect_fail,$(call power_breakdown,$(BREAKDOWN)/bad/classes_nlss_diffusion.csv,$(BREAKDOWN)/classes_nlss_top.csv,$(breakdown_runs),$(BREAKDOWN)/bad),$(BREAKDOWN)/bad/unclassified.log,power breakdown,has no class)
+	@$(call expect_fail,$(call power_breakdown,$(BREAKDOWN)/classes_nlss_diffusion.csv,$(BREAKDOWN)/classes_nlss_top.csv,full:workload:$(BREAKDOWN)/bad/units.txt,$(BREAKDOWN)/bad),$(BREAKDOWN)/bad/missing.log,power breakdown,missing)
+	@$(call expect_fail,$(call power_breakdown,$(BREAKDOWN)/classes_nlss_diffusion.csv,$(BREAKDOWN)/classes_nlss_top.csv,full:idle:$(BREAKDOWN)/workload/units.txt,$(BREAKDOWN)/bad),$(BREAKDOWN)/bad/totals.log,power breakdown,the classes add up to)
+	@$(call expect_fail,DESIGN=nlss_diffusion DB=$(BREAKDOWN)/bad/no_such.odb CLOCK_PORTS=clk OUT=$(BREAKDOWN)/bad/classes.csv \
+	  $(call layout,scripts/power_classes.tcl,$(BREAKDOWN)/bad/classes_layout.log),$(BREAKDOWN)/bad/database.log,power classes nlss_diffusion,missing database)
 
 # own checks of release 1.2 on the final layouts of release 1.1's top and the ECO partition: the floorplan targets,
 # scan shift through both levels, thresholds, flat timing and skew beside the whole sign-off runs, power of the
