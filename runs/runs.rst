@@ -632,6 +632,17 @@ files made the run.
      - 0
      - DEFs equal to rel5's and gv2's; the grade's own checks and hand-off as go2 and gh1
      - README
+   * - gb1
+     - d22bd98
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - ``make GRADE=1200 power-breakdown`` on gv2's layouts and go2's workload and idle runs: cell power by class, adding up to the reports, and its bad inputs failed
+     - as gs3, gs4
+     - 0
+     - as gs3, gs4
+     - none
+     - 0
+     - full load 61.34 mW of cells, clock network 58.3%, hold buffers 0.3%, leakage 0.3%
+     - `1.2 GHz grade: where the cell power goes`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -649,3 +660,4 @@ files made the run.
 .. include:: grade_1200_first_placement.rst
 .. include:: grade_1200_first_signoff.rst
 .. include:: grade_1200_closure.rst
+.. include:: grade_1200_power_breakdown.rst
