@@ -4,14 +4,17 @@
 REC_PART := $(BUILD)/nlss_diffusion_1200_eco
 REC_TOP := $(BUILD)/nlss_top_1200_eco
 # setup kept in hand by the threshold swaps, and hold by the removed trees' paths, on the stage's own extracted
-# wires: flat timing reads hold inside the partition a few ps worse than alone, and an input port of the top
-# from the mean arrival over both levels' registers
-REC_SETUP_AIM_nlss_diffusion := 25
-REC_SETUP_AIM_nlss_top := 25
+# wires. Sign-off reads the top's long wires up to 17 ps slower than the stage does, and flat timing reads hold
+# inside the partition a few ps worse than alone and an input port of the top from the mean arrival over both
+# levels' registers
+REC_SETUP_AIM_nlss_diffusion := 20
+REC_SETUP_AIM_nlss_top := 40
 REC_HOLD_AIM_nlss_diffusion := 10
 REC_HOLD_AIM_nlss_top := 8
 REC_PORT_HOLD_AIM_nlss_diffusion := 1000
 REC_PORT_HOLD_AIM_nlss_top := 20
+REC_CROSSING_HOLD_AIM_nlss_diffusion := 10
+REC_CROSSING_HOLD_AIM_nlss_top := 17
 REC_ESTIMATE_GUARD := 2
 REC_TRIES := 3
 REC_FOLDER_nlss_diffusion := $(REC_PART)
@@ -61,6 +64,7 @@ $(REC_FOLDER_$(1))/2_hold.odb $(REC_FOLDER_$(1))/2_hold.def $(REC_FOLDER_$(1))/2
 	  $$(call rec_env,$(1)) STAGE_IN=$(REC_FOLDER_$(1))/1_threshold.odb SPEF=$(REC_START_$(1))/final.spef \
 	    STAGE_OUT=$(REC_FOLDER_$(1))/2_hold CANDIDATES=$(REC_FOLDER_$(1))/hold_stages/buffers.csv \
 	    KEEP=$(REC_FOLDER_$(1))/2_hold.kept HOLD_AIM=$(REC_HOLD_AIM_$(1)) PORT_HOLD_AIM=$(REC_PORT_HOLD_AIM_$(1)) \
+	    CROSSING_HOLD_AIM=$(REC_CROSSING_HOLD_AIM_$(1)) \
 	    ESTIMATE_GUARD=$(REC_ESTIMATE_GUARD) \
 	    $(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIBS="$(call rec_corner_libs,$(1),$(corner))") \
 	    $$(call layout,flow/lib/eco_hold.tcl,$(REC_FOLDER_$(1))/logs/2_hold_$$$$try.log) > /dev/null && exit 0; \
@@ -188,3 +192,9 @@ early-nlss_diffusion_1200_eco: $(REC_PART)/final.def
 	signoff run signoff/nlss_diffusion_1200_eco.toml --early $<
 early-nlss_top_1200_eco: $(REC_TOP)/final.def views-recovered $(BUMPS_nlss_top)
 	signoff run signoff/nlss_top_1200_eco.toml --early $<
+
+# release 2.1's cell power by class, from its own power runs and final databases
+.PHONY: power-breakdown-recovered
+power-breakdown-recovered:
+	@$(MAKE) --no-print-directory BREAKDOWN=$(BUILD)/power_breakdown_recovered BREAKDOWN_POWER=$(BUILD)/power_recovered \
+	  BREAKDOWN_DB_nlss_diffusion=$(REC_PART)/final.odb BREAKDOWN_DB_nlss_top=$(REC_TOP)/final.odb power-breakdown

@@ -32,10 +32,22 @@ if {[llength $scenes] != 6} {
   utl::error FLW 20 "scenes '$scenes', expected three corners in func and shift"
 }
 
-# the aim of a tree's paths: the level's, and a higher one for a tree at a port, since flat timing counts an
-# input port from the mean arrival over both levels' registers and the level above reads the port's wires
+# the aim of a tree's paths: the level's, a higher one for a tree at a port, since flat timing counts an input
+# port from the mean arrival over both levels' registers and the level above reads the port's wires, and one for
+# the paths between clk and reg_clk, which sign-off reads up to 9 ps worse than this session (clk's tree later,
+# reg_clk's earlier)
 set aim $::env(HOLD_AIM)
 set port_aim $::env(PORT_HOLD_AIM)
+set crossing_aim $::env(CROSSING_HOLD_AIM)
+proc class_aim {class} {
+  if {[string match "*port" $class]} {
+    return $::port_aim
+  }
+  if {$class eq "between clk and reg_clk"} {
+    return $::crossing_aim
+  }
+  return $::aim
+}
 set estimate_guard $::env(ESTIMATE_GUARD)
 set kept [dict create]
 if {[file exists $::env(KEEP)]} {
@@ -72,7 +84,7 @@ while {[gets $channel line] >= 0} {
   }
   dict lappend trees $tree $buffer
   dict set tree_class $tree $class
-  set need [expr {[string match "*port" $class] ? $port_aim : $aim}]
+  set need [class_aim $class]
   if {$verdict ne "not needed" || ![string is double -strict $worst_without] || $worst_without < $need + $estimate_guard} {
     dict set refused_by_estimate $tree 1
   }
@@ -213,7 +225,7 @@ set out [open $::env(STAGE_OUT).removed.txt w]
 foreach tree $removed_trees {
   set worst [tree_worst $tree]
   set class [dict get $tree_class $tree]
-  set need [expr {[string match "*port" $class] ? $port_aim : $aim}]
+  set need [class_aim $class]
   puts $out [format "%s,%s,%s,%s" $tree $class [expr {$worst eq "" ? "-" : [format %.1f $worst]}] \
     [join [dict get $trees $tree] " "]]
   if {$worst eq "" || $worst < $need} {
