@@ -156,11 +156,14 @@ wait_for grade_power
 start_step grade_ir after grade_power make GRADE=1200 check-ir
 wait_for grade_recovered_power
 start_step grade_recovered_ir after grade_recovered_power make GRADE=1200 check-ir-recovered
+start_step grade_breakdown after grade_power make GRADE=1200 power-breakdown
+start_step grade_recovered_breakdown after grade_recovered_power make GRADE=1200 power-breakdown-recovered
 
 # hand-off views of releases 1.0 and 1.2 and of the grade, each read back, and the IR and power reports, with their
 # checksums; the reports' generators must fail on bad inputs
 wait_for ir_combined ir_combined_eco flat flat_shift flat_eco scan scan_eco threshold threshold_eco floorplan_eco hold_classes \
-  grade_checks grade_flat grade_ir grade_recovered_checks grade_recovered_flat grade_recovered_ir
+  grade_checks grade_flat grade_ir grade_recovered_checks grade_recovered_flat grade_recovered_ir grade_breakdown \
+  grade_recovered_breakdown
 start_step handoff make handoff
 start_step grade_handoff make GRADE=1200 handoff
 wait_for handoff grade_handoff
