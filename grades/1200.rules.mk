@@ -3,20 +3,7 @@
 # are taken out and their nets routed again; RTL, netlist, floorplan, pins and clock trees stay as built
 REC_PART := $(BUILD)/nlss_diffusion_1200_eco
 REC_TOP := $(BUILD)/nlss_top_1200_eco
-# setup kept in hand by the threshold swaps, and hold by the removed trees' paths, on the stage's own extracted
-# wires. Sign-off reads the top's long wires up to 17 ps slower than the stage does, and flat timing reads hold
-# inside the partition a few ps worse than alone and an input port of the top from the mean arrival over both
-# levels' registers
-REC_SETUP_AIM_nlss_diffusion := 20
-REC_SETUP_AIM_nlss_top := 40
-REC_HOLD_AIM_nlss_diffusion := 10
-REC_HOLD_AIM_nlss_top := 8
-REC_PORT_HOLD_AIM_nlss_diffusion := 1000
-REC_PORT_HOLD_AIM_nlss_top := 20
-REC_CROSSING_HOLD_AIM_nlss_diffusion := 10
-REC_CROSSING_HOLD_AIM_nlss_top := 17
-REC_ESTIMATE_GUARD := 2
-REC_TRIES := 3
+include grades/1200.aims.mk
 REC_FOLDER_nlss_diffusion := $(REC_PART)
 REC_FOLDER_nlss_top := $(REC_TOP)
 REC_START_nlss_diffusion := $(PARTITION)
@@ -34,7 +21,7 @@ define recovery_rules
 recover-$(1): $(REC_FOLDER_$(1))/final.odb
 
 $(REC_FOLDER_$(1))/1_threshold.odb $(REC_FOLDER_$(1))/1_threshold.def &: $(call rec_inputs,$(1)) \
-    $(call hash,flow/lib/eco_threshold.tcl $(REC_START_$(1))/final.odb $(REC_START_$(1))/final.spef grades/1200.rules.mk)
+    $(call hash,flow/lib/eco_threshold.tcl $(REC_START_$(1))/final.odb $(REC_START_$(1))/final.spef grades/1200.aims.mk)
 	@mkdir -p $(REC_FOLDER_$(1))/logs $(REC_FOLDER_$(1))/reports
 	@$$(call timed,$$(call rec_env,$(1)) STAGE_IN=$(REC_START_$(1))/final.odb SPEF=$(REC_START_$(1))/final.spef \
 	  STAGE_OUT=$(REC_FOLDER_$(1))/1_threshold SETUP_AIM=$(REC_SETUP_AIM_$(1)) \
@@ -58,7 +45,7 @@ $(REC_FOLDER_$(1))/hold_stages/buffers.csv: $(call hash,scripts/hold_stages.tcl 
 $(REC_FOLDER_$(1))/2_hold.odb $(REC_FOLDER_$(1))/2_hold.def $(REC_FOLDER_$(1))/2_hold.spef &: THREADS := $(ROUTE_THREADS)
 $(REC_FOLDER_$(1))/2_hold.odb $(REC_FOLDER_$(1))/2_hold.def $(REC_FOLDER_$(1))/2_hold.spef &: $(call rec_inputs,$(1)) \
     $(call hash,flow/lib/eco_hold.tcl $(REC_FOLDER_$(1))/1_threshold.odb $(REC_START_$(1))/final.spef \
-    $(REC_FOLDER_$(1))/hold_stages/buffers.csv grades/1200.rules.mk)
+    $(REC_FOLDER_$(1))/hold_stages/buffers.csv grades/1200.aims.mk)
 	@rm -f $(REC_FOLDER_$(1))/2_hold.kept $(REC_FOLDER_$(1))/logs/2_hold_*.log
 	@for try in $$$$(seq $(REC_TRIES)); do \
 	  $$(call rec_env,$(1)) STAGE_IN=$(REC_FOLDER_$(1))/1_threshold.odb SPEF=$(REC_START_$(1))/final.spef \

@@ -131,24 +131,36 @@ foreach tree $removed_trees {
   dict set tree_ports $tree $ports
 }
 
-proc tree_worst {tree} {
-  set worst ""
+# a tree's paths at every scene, up to a few a pin, and the worst of them against its aim: the class's, or the
+# crossing's where the path starts at one clock and ends at the other
+proc tree_worst {tree need} {
   set paths {}
   if {[llength [dict get $::tree_pins $tree]]} {
     lappend paths {*}[find_timing_paths -through [get_pins [dict get $::tree_pins $tree]] -path_delay min \
-      -scenes $::scenes -group_path_count 1]
+      -scenes $::scenes -group_path_count 200 -endpoint_path_count 4]
   }
   if {[llength [dict get $::tree_ports $tree]]} {
     lappend paths {*}[find_timing_paths -to [get_ports [dict get $::tree_ports $tree]] -path_delay min \
-      -scenes $::scenes -group_path_count 1]
+      -scenes $::scenes -group_path_count 200 -endpoint_path_count 4]
   }
+  set worst ""
+  set short ""
   foreach path $paths {
     set slack [get_property $path slack]
+    set aim $need
+    set start [get_property $path startpoint_clock]
+    set end [get_property $path endpoint_clock]
+    if {$start ne "" && $end ne "" && [get_name $start] ne [get_name $end]} {
+      set aim [expr {max($need, $::crossing_aim)}]
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
+    if {$short eq "" || $slack - $aim < $short} {
+      set short [expr {$slack - $aim}]
+    }
   }
-  return $worst
+  return [list $worst $short]
 }
 
 # each routed net's wire before the change, to count the nets that the router gives other wires
@@ -223,14 +235,15 @@ read_spef $::env(STAGE_OUT).spef
 set refused {}
 set out [open $::env(STAGE_OUT).removed.txt w]
 foreach tree $removed_trees {
-  set worst [tree_worst $tree]
   set class [dict get $tree_class $tree]
   set need [class_aim $class]
+  lassign [tree_worst $tree $need] worst short
   puts $out [format "%s,%s,%s,%s" $tree $class [expr {$worst eq "" ? "-" : [format %.1f $worst]}] \
     [join [dict get $trees $tree] " "]]
-  if {$worst eq "" || $worst < $need} {
+  if {$worst eq "" || $short < 0} {
     lappend refused $tree
-    puts [format "hold: tree %s (%s) holds %s ps after the removal, under %.1f" $tree $class $worst $need]
+    puts [format "hold: tree %s (%s) holds %s ps after the removal, %s ps under its aim" $tree $class $worst \
+      [expr {$short eq "" ? "-" : [format %.1f [expr {-$short}]]}]]
   }
 }
 close $out
@@ -254,4 +267,4 @@ close $channel
 if {[llength $refused]} {
   utl::error FLW 27 "[llength $refused] removed trees fall under their aim or have no timed path, named in $::env(STAGE_OUT).refused"
 }
-puts "hold: [llength $removed_trees] trees with $gone buffers removed, every path through them at $aim ps or more"
+puts "hold: [llength $removed_trees] trees with $gone buffers removed, every path through them at its aim or more"
