@@ -24,15 +24,16 @@ start = "build/g1200/nlss_diffusion/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
-# out, 229 of 612; the cells that the threshold swaps change, 3,493; the nets that the stage gives other wires,
-# 450, of which 226 at the removed trees and the rest neighbours that the router moved
+# out, 246 of 612; the cells that the threshold swaps change, 3,806; the nets that the stage gives other
+# wires, 484, of which 243 at the removed trees and the rest neighbours that the router moved, and 1% for the
+# nets that the removal joins
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 229
+max = 246
 
 [[goal]]
 figure = "cells_moved"
@@ -40,8 +41,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 3493
+max = 3806
 
 [[goal]]
 figure = "nets_rerouted"
-max = 470
+max = 489

@@ -34,15 +34,16 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
-# out, 186 of 458; the cells that the threshold swaps change, 1,798; the nets that the stage gives other wires,
-# 353, of which 167 at the removed trees and the rest neighbours that the router moved
+# out, 177 of 458; the cells that the threshold swaps change, 2,082; the nets that the stage gives other
+# wires, 340, of which 163 at the removed trees and the rest neighbours that the router moved, and 1% for the
+# nets that the removal joins
 [[goal]]
 figure = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 186
+max = 177
 
 [[goal]]
 figure = "cells_moved"
@@ -50,8 +51,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 1798
+max = 2082
 
 [[goal]]
 figure = "nets_rerouted"
-max = 370
+max = 344
