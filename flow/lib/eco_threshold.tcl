@@ -125,9 +125,11 @@ foreach inst [$block getInsts] {
     dict set held [$inst getName] "clock gate"
   }
 }
+# the walks give the timer's cells, named without the database's escapes
 foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
-  set name [get_full_name $cell]
-  if {$name ne "" && ![dict exists $held $name]} {
+  if {[get_full_name $cell] eq ""} continue
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {![dict exists $held $name]} {
     dict set held $name port
   }
 }
