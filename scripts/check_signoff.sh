@@ -118,7 +118,7 @@ start_step grade_recovered_checks after grade_recovery make GRADE=1200 check-flo
   check-vt-recovered check-clock-net-recovered hold-stages-recovered
 
 # the whole sign-off of each level, the partitions first, since the tops' checks of levels read their reports;
-# the grade's runs, release 2.0, with the release bars
+# the grade's runs, releases 2.0 and 2.1, with the release bars
 start_step signoff_partition after layouts whole_run nlss_diffusion signoff-nlss_diffusion
 start_step signoff_partition_eco after eco_layout whole_run nlss_diffusion_eco signoff-nlss_diffusion_eco
 start_step signoff_grade_partition after grade_layouts whole_run nlss_diffusion_1200 GRADE=1200 SIGNOFF_FLAGS=--release \

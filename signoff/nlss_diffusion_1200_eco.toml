@@ -24,8 +24,8 @@ start = "build/g1200/nlss_diffusion/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
-# out, 246 of 612; the cells that the threshold swaps change, 3,806; the nets that the stage gives other
-# wires, 484, of which 243 at the removed trees and the rest neighbours that the router moved, and 1% for the
+# out, 241 of 612; the cells that the threshold swaps change, 3,799; the nets that the stage gives other
+# wires, 474, of which 238 at the removed trees and the rest neighbours that the router moved, and 1% for the
 # nets that the removal joins
 [[goal]]
 figure = "cells_added"
@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 246
+max = 241
 
 [[goal]]
 figure = "cells_moved"
@@ -41,8 +41,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 3806
+max = 3799
 
 [[goal]]
 figure = "nets_rerouted"
-max = 489
+max = 479

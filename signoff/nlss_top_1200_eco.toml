@@ -34,8 +34,8 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
-# out, 177 of 458; the cells that the threshold swaps change, 2,082; the nets that the stage gives other
-# wires, 340, of which 163 at the removed trees and the rest neighbours that the router moved, and 1% for the
+# out, 176 of 458; the cells that the threshold swaps change, 2,079; the nets that the stage gives other
+# wires, 338, of which 162 at the removed trees and the rest neighbours that the router moved, and 1% for the
 # nets that the removal joins
 [[goal]]
 figure = "cells_added"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 177
+max = 176
 
 [[goal]]
 figure = "cells_moved"
@@ -51,8 +51,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 2082
+max = 2079
 
 [[goal]]
 figure = "nets_rerouted"
-max = 344
+max = 342
