@@ -25,8 +25,8 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
 # out, 241 of 612; the cells that the threshold swaps change, 3,799; the nets that the stage gives other
-# wires, 474, of which 238 at the removed trees and the rest neighbours that the router moved, and 1% for the
-# nets that the removal joins
+# wires, 474, of which 238 at the removed trees and the rest neighbours that the router moved, and 3% for the
+# nets that the removal joins, whose wires sign-off may find under the other name
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,4 +45,4 @@ max = 3799
 
 [[goal]]
 figure = "nets_rerouted"
-max = 479
+max = 488

@@ -35,8 +35,8 @@ layers = ["M8", "V8", "M9"]
 
 # the change's estimate, from the stage's own counts: no cell added or moved; the buffers of the trees taken
 # out, 176 of 458; the cells that the threshold swaps change, 2,079; the nets that the stage gives other
-# wires, 338, of which 162 at the removed trees and the rest neighbours that the router moved, and 1% for the
-# nets that the removal joins
+# wires, 338, of which 162 at the removed trees and the rest neighbours that the router moved, and 3% for the
+# nets that the removal joins, whose wires sign-off may find under the other name
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,4 +55,4 @@ max = 2079
 
 [[goal]]
 figure = "nets_rerouted"
-max = 342
+max = 348
