@@ -47,6 +47,30 @@ nlss_diffusion_1200,setup_slack_ns,0.031078
 nlss_diffusion_1200,synth_cells,16745
 nlss_diffusion_1200,timed_endpoints,21766
 nlss_diffusion_1200,wire_length_um,110917
+nlss_diffusion_1200_eco,bench_bypass_from_ns,121.347
+nlss_diffusion_1200_eco,bench_bypass_steady_first_row,10
+nlss_diffusion_1200_eco,bench_bypass_steady_from_ns,454.947
+nlss_diffusion_1200_eco,bench_bypass_steady_rows,6
+nlss_diffusion_1200_eco,bench_bypass_steady_to_ns,655.106
+nlss_diffusion_1200_eco,bench_bypass_to_ns,963.687
+nlss_diffusion_1200_eco,bench_cycles,204897
+nlss_diffusion_1200_eco,bench_idle_from_ns,197.658
+nlss_diffusion_1200_eco,bench_idle_to_ns,16881
+nlss_diffusion_1200_eco,bench_pass_cycles,204897
+nlss_diffusion_1200_eco,bench_pass_from_ns,94.659
+nlss_diffusion_1200_eco,bench_pass_to_ns,170978
+nlss_diffusion_1200_eco,cell_area_um2,2973.9
+nlss_diffusion_1200_eco,core_area_um2,12546.7
+nlss_diffusion_1200_eco,die_area_um2,13064.7
+nlss_diffusion_1200_eco,excepted_endpoints,0
+nlss_diffusion_1200_eco,exceptions,1
+nlss_diffusion_1200_eco,hold_slack_ns,0.010085
+nlss_diffusion_1200_eco,period_ns,0.8333
+nlss_diffusion_1200_eco,power_mw,54.7181
+nlss_diffusion_1200_eco,setup_slack_ns,0.020472
+nlss_diffusion_1200_eco,synth_cells,16745
+nlss_diffusion_1200_eco,timed_endpoints,21766
+nlss_diffusion_1200_eco,wire_length_um,110797
 nlss_diffusion_eco,bench_bypass_from_ns,129.204
 nlss_diffusion_eco,bench_bypass_steady_first_row,10
 nlss_diffusion_eco,bench_bypass_steady_from_ns,484.404
@@ -121,6 +145,31 @@ nlss_top_1200,setup_slack_ns,0.073873
 nlss_top_1200,synth_cells,12714
 nlss_top_1200,timed_endpoints,24932
 nlss_top_1200,wire_length_um,183852
+nlss_top_1200_eco,bench_bypass_from_ns,121.347
+nlss_top_1200_eco,bench_bypass_steady_first_row,10
+nlss_top_1200_eco,bench_bypass_steady_from_ns,454.947
+nlss_top_1200_eco,bench_bypass_steady_rows,6
+nlss_top_1200_eco,bench_bypass_steady_to_ns,655.106
+nlss_top_1200_eco,bench_bypass_to_ns,963.687
+nlss_top_1200_eco,bench_cycles,204897
+nlss_top_1200_eco,bench_idle_from_ns,197.658
+nlss_top_1200_eco,bench_idle_to_ns,16881
+nlss_top_1200_eco,bench_pass_cycles,204897
+nlss_top_1200_eco,bench_pass_from_ns,94.659
+nlss_top_1200_eco,bench_pass_to_ns,170978
+nlss_top_1200_eco,cell_area_um2,2845.7
+nlss_top_1200_eco,core_area_um2,78326.7
+nlss_top_1200_eco,die_area_um2,79599.6
+nlss_top_1200_eco,excepted_endpoints,104
+nlss_top_1200_eco,exceptions,10
+nlss_top_1200_eco,hold_slack_ns,0.009216
+nlss_top_1200_eco,max_delays_ns,12.4999
+nlss_top_1200_eco,period_ns,0.8333
+nlss_top_1200_eco,power_mw,267.762
+nlss_top_1200_eco,setup_slack_ns,0.028246
+nlss_top_1200_eco,synth_cells,12714
+nlss_top_1200_eco,timed_endpoints,24932
+nlss_top_1200_eco,wire_length_um,183765
 nlss_top_eco,bench_bypass_from_ns,129.204
 nlss_top_eco,bench_bypass_steady_first_row,10
 nlss_top_eco,bench_bypass_steady_from_ns,484.404
