@@ -548,3 +548,141 @@ at its 1 ps step, within sign-off's 1%. It found V1 and V2.
        equals the model's and the interface specification's. The bad input
        without the reset's clear (``check-register-reset-bad``) changes the
        candidates of all three passes
+
+Review of release 2.1
+---------------------
+
+The plan of release 2.1 (architecture, section "Release 2.1: power and area
+recovery of the 1.2 GHz grade") was reviewed before the first recovery run
+by a reader who had no part in it, with the requirements, the plan, the
+grade's configurations and layout scripts. Its twelve findings, P1 to P12,
+follow with the failing case, the fix and the run that covers each. The
+runs are those of the run record "Release 2.1: power and area recovery of
+the 1.2 GHz grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - high
+     - A hold buffer tree at one of the top's input ports is judged at the
+       top alone, but flat timing counts the port from the mean arrival over
+       both levels' registers, 9 to 14 ps earlier at FF. A tree left at +5 to
+       +10 ps alone reads under 0 flat.
+     - A tree at a port of the top keeps 20 ps in the recovery stage, as
+       the top's port ECO does; a tree at a port of the partition stays,
+       which also keeps the partition's pin wires. Flat timing decides.
+     - ge3: one tree at an input port of the top removed, none at the
+       partition's ports; go3 flat timing
+   * - P2
+     - high
+     - +5 ps at the partition alone is not +5 ps flat, where hold inside a
+       block reads a few ps worse. Flat timing ran at SS and FF only, so TT
+       was not judged flat.
+     - The partition's removed trees keep 10 ps on the stage's extracted
+       wires, at SS, TT and FF in both modes. Flat timing of release 2.1
+       runs at SS, TT and FF (``check-flat-recovered``).
+     - ge3, gs5, go3
+   * - P3
+     - high
+     - A top configuration copied from release 2.0's names release 2.0's
+       partition, and the own checks default to it, so every check passes
+       on the partition that was not recovered.
+     - The top's configuration names release 2.1's abstract, stream, three
+       views and whole run; the own checks of release 2.1 name both
+       recovered levels (``check-recovered``), and the hand-off manifest
+       gives each file's checksum.
+     - gs6 (levels read gs5), go3, gh2
+   * - P4
+     - high
+     - A change at the partition's ports moves the timing views that the
+       top reads, and a rerouted port net changes the partition's pin wires
+       in its abstract.
+     - Port trees and cells on paths from or to a port stay; the top's
+       stages read the recovered partition's views, which make builds
+       first. The recovered abstract equals release 2.0's on every routing
+       layer and differs only in the threshold implant layers.
+     - ge3; gs6
+   * - P5
+     - high
+     - The first draft of the threshold stage held no port path, could swap
+       the ``scan_en`` tree that the functional constraints hold constant,
+       checked only the swapped cell's own slew and never hold.
+     - Cells reached from an input port or reaching an output port are
+       held, and so are the clock and ``scan_en`` trees, by a walk from
+       their ports. Each swap keeps the slew of its outputs in hand, a
+       register's swap keeps the hold of its inputs, and the stage fails
+       where the worst hold of any scene falls by more than 1 ps.
+     - ge3; gs5 and gs6 electrical and slack in both modes
+   * - P6
+     - medium
+     - Each kind of change counts differently in the frozen items and goals:
+       a swap is a resize, a removed buffer changes netlist and placement,
+       and refilled rows change the base layers.
+     - Frozen: ports, pins, pin order, outline, logic and clock trees, and
+       the top's supply layers M8 to M9. Goals at the stage's own counts:
+       no cell added or moved, the buffers removed, the cells swapped, and
+       the nets that the stage finds with other wires.
+     - gf1 failed its goal of rerouted nets, which had counted only the
+       nets at the removed trees (455 against 300); gs5 and gs6 pass
+   * - P7
+     - medium
+     - An empty list to the buffer removal strips every buffer, the clock
+       tree too; a freed name taken by a new buffer breaks the hold stages
+       check; the estimate is optimistic by up to 8 ps on some trees.
+     - The stage refuses an empty list and fails unless the count removed
+       equals the count named; it adds no cell. Every removed tree's paths
+       are timed on extracted wires after the route, and a tree under its
+       aim is kept in a second try. ``hold-stages-recovered`` reads the
+       recovered levels through the recovery's stage databases.
+     - ge3: one tree kept in the partition and two in the top; go3
+   * - P8
+     - medium
+     - Setup kept at +15 ps at the level leaves less flat, and the stage's
+       extraction differs from sign-off's.
+     - The stage aims at 20 ps in the partition and 40 ps in the top, since
+       sign-off read the top's clock-gate enables 17 ps slower than the
+       stage on the first pass.
+     - gq1: top +10.7 ps with an aim of 25 ps; gq3 +28.2 ps; gs5, gs6,
+       go3 flat
+   * - P9
+     - medium
+     - Most of the top's removal candidates lie between ``clk`` and
+       ``reg_clk``, whose hold sets the skew that the SoC may leave between
+       the two pins (integration notes, section "Release 2.0").
+     - Any path from one clock to the other through a removed tree keeps
+       17 ps in the stage, since sign-off reads such paths up to 9 ps under
+       it (the ``clk`` tree later, the ``reg_clk`` tree earlier).
+     - gq2: a scan hop from ``reg_clk`` into ``clk`` at +2.3 ps while the
+       aim went by class; gq3 +9.2 ps at the top; go3 flat hold
+   * - P10
+     - medium
+     - Shift is judged only in part: the partition's views are functional,
+       equivalence holds ``scan_en`` at 0, and many candidates are scan
+       hops.
+     - Removed trees are timed in the shift scenes at three corners; the
+       scan shift check runs on both recovered netlists; flat timing in
+       both modes.
+     - go3 scan and flat shift; gs5, gs6 shift
+   * - P11
+     - medium
+     - Insertion delay and port registers can move without any clock cell
+       changing, as the top's mean arrival fell by 41 ps between gs2 and
+       gs4.
+     - Clock nets are not routed again; the fall is explained (ga2: a
+       different tree on a different placement); release 2.1's insertion
+       delays are given against release 2.0's.
+     - ga2; gs6 clocks; go3 flat skew
+   * - P12
+     - medium
+     - A corrected setting of the routed repair or a new session feature in
+       a shared script changes the layouts of releases 1.0 to 2.0.
+     - The recovery lives in stages of its own; no script of releases 1.0
+       to 2.0 changed, and the corrected setting is stated for new layouts.
+     - rel10: DEF checksums of releases 1.0 to 2.0 equal to rel9's

@@ -694,6 +694,71 @@ scan chains of 2,568 or 2,569 flops, 20,549 in all, of which chains 1, 3, 4,
 6 and 7 invert, and the partition's 4 chains of 1,004 or 1,005 flops, 4,018
 in all, of which chains 1 and 3 invert.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with standard-cell power and area recovered by
+ECO (release notes 2.1). It is a drop-in for release 2.0: the pins, pin
+order, outlines, supply straps, bumps, clocks and clock trees are release
+2.0's, and sign-off found every frozen item unchanged against release 2.0's
+DEFs (gs5, gs6). The cells on paths from or to a port stay as built, so the
+port budgets and the timing views' port figures are release 2.0's within a
+few ps. What differs is the cell count, the thresholds, the hold buffers and
+the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - runs
+   * - ``clk`` insertion, the top's registers, SS / TT / FF
+     - 310.5 / 241.7 / 205.2 ps
+     - 310.5 / 241.7 / 205.2 ps
+     - gs4, gs6
+   * - ``reg_clk`` insertion, the top's registers, SS / TT / FF
+     - 343.5 / 250.4 / 201.2 ps
+     - 343.5 / 250.4 / 201.2 ps
+     - gs4, gs6
+   * - ``clk`` of ``nlss_diffusion``, its own registers, SS / TT / FF
+     - 146.3 / 109.4 / 90.3 ps
+     - 146.3 / 109.3 / 90.2 ps
+     - gs3, gs5
+   * - flat setup at SS, ``func``
+     - +28.68 ps
+     - +20.43 ps
+     - go2, go3
+   * - flat hold at SS / TT / FF, both modes
+     - +18.18 / not run / +7.87 ps
+     - +25.28 / +16.38 / +9.18 ps
+     - go2, go3
+   * - flat skew of ``clk`` at SS
+     - 27.3 ps
+     - 27.3 ps
+     - go2, go3
+   * - clock slew at TT, the top
+     - 42.7 ps
+     - 42.4 ps
+     - gs4, gs6
+
+The flat hold of +9.18 ps at FF bounds the skew that the SoC may leave
+between the ``clk`` and ``reg_clk`` pins, as in release 2.0; paths between the
+two clocks keep at least that much. Power and drop are in the release notes
+2.1, section "Figures", each marked as an estimate as for release 2.0.
+
+The hand-off views of release 2.1 are in ``build/g1200/handoff`` beside
+release 2.0's, made by ``make GRADE=1200 handoff``, in the folders
+``nlss_diffusion_1200_eco`` and ``nlss_top_1200_eco``, and the reports in
+``reports_recovered``. Each file is of the same kind as release 2.0's and read
+back in the same way.
+
+A new layout of the grade should run the routed hold repair with the layout
+tool's option that keeps nothing in hand at ends that meet the margin, and
+margins of 11 ps in the partition and 14 ps in the top (run record "Release
+2.1: power and area recovery of the 1.2 GHz grade", section "Hold buffers at
+their cause"). Releases 1.0 to 2.0 keep release 1.0's setting.
+
 Watch points
 ------------
 

@@ -643,6 +643,94 @@ files made the run.
      - 0
      - full load 61.34 mW of cells, clock network 58.3%, hold buffers 0.3%, leakage 0.3%
      - `1.2 GHz grade: where the cell power goes`_
+   * - ga1
+     - 0d49827
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``
+     - ``make GRADE=1200 hold-probe``: the routed repair again from the tree databases (release 2.0's DEFs bit for bit), then with the option that keeps nothing in hand at ends that meet the margin: 162 and 136 buffers where release 2.0 has 603 and 444
+     - as gs3, gs4
+     - 0
+     - as gs3, gs4
+     - none
+     - 0
+     - with the option, sign-off hold +9.34 ps (margin 11 ps) and +7.6 ps (14 ps with the port ECO), slack only
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - ga2
+     - c4236fd
+     - ``nlss_top_1200``
+     - ``make GRADE=1200 clock-trees`` on gs2's rebuilt top and gs4's: a different tree on a different placement, from the tree builder's first pass
+     - as gs2, gs4
+     - 0
+     - as gs2, gs4
+     - none
+     - 0
+     - ``clk`` registers 348.8 ps at SS in gs2, 304.7 ps in gs4, flow's extraction
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - ge1
+     - b6d52d8
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - ``make GRADE=1200 recovered``, first pass: logic swapped at a setup aim of 25 ps, 3,493 and 1,798 cells; 229 and 186 hold buffers removed
+     - gq1: top +10.7
+     - 0
+     - gq1: top +5.4
+     - none
+     - 0
+     - gf1: partition FAIL on the goal of rerouted nets, 455 against 300
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - ge2
+     - a8f5e28
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - registers swapped too, aims 20 and 40 ps of setup, the crossing's 17 ps by class
+     - gq2: top +28.2
+     - 0
+     - gq2: top +2.3, a scan hop from ``reg_clk`` into ``clk``
+     - none
+     - 0
+     - 246 and 181 buffers removed
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - ge3
+     - 8eb2631
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - the crossing's aim on every path whose clocks differ
+     - gq3: top +28.2
+     - 0
+     - gq3: top +9.2
+     - none
+     - 0
+     - the partition's view read ``clk`` to ``scan_out[0]`` 24 ps slower than release 2.0's
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - ge4
+     - 2de3029
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - port cells held by their database names: 3,799 and 2,079 cells swapped, 241 and 176 hold buffers removed; the release 2.1 layouts
+     - as gs5, gs6
+     - 0
+     - as gs5, gs6
+     - none
+     - 0
+     - 18,346 and 15,485 cells, SLVT 3.3% and 3.0%
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - gs5
+     - 473bba8
+     - ``nlss_diffusion_1200_eco``
+     - whole sign-off run with ``--record`` on ge4's layout: SIGNOFF PASS, 29 checks passed, frozen items unchanged, goals met (241 removed, 3,799 resized, 479 nets rerouted)
+     - +20.5
+     - 0
+     - +10.1 (shift +10.1)
+     - none
+     - 0
+     - 18,346 cells, 57.6%
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - gs6
+     - 473bba8
+     - ``nlss_top_1200_eco``
+     - whole sign-off run with ``--record`` on ge4's layout, levels reading gs5: SIGNOFF PASS, 30 checks passed, frozen items unchanged, goals met (176 removed, 2,079 resized, 338 nets rerouted)
+     - +28.2
+     - 0
+     - +9.2 (shift +9.2)
+     - none
+     - 0
+     - 15,485 cells, 74.9%
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -661,3 +749,4 @@ files made the run.
 .. include:: grade_1200_first_signoff.rst
 .. include:: grade_1200_closure.rst
 .. include:: grade_1200_power_breakdown.rst
+.. include:: grade_1200_recovery.rst
