@@ -731,6 +731,28 @@ files made the run.
      - 0
      - 15,485 cells, 74.9%
      - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - go3
+     - 473bba8
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - own checks on ge4's layouts and the runs gs5, gs6: placement targets, scan, thresholds, clock net, hold stages, flat timing and skew at SS, TT and FF, power, combined drop; all passed
+     - flat +20.43
+     - 0
+     - flat +9.18 (shift +9.18)
+     - none
+     - 0
+     - power 166.89 mW, idle 2.53%, bypass 46.2%, drop 2.575% at 1.25 x
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - gb2
+     - 473bba8
+     - ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - ``make GRADE=1200 power-breakdown-recovered`` on ge4's layouts and go3's workload and idle runs
+     - as gs5, gs6
+     - 0
+     - as gs5, gs6
+     - none
+     - 0
+     - 60.52 mW of cells at full load, 0.82 mW less than gb1
+     - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
