@@ -753,6 +753,28 @@ files made the run.
      - 0
      - 60.52 mW of cells at full load, 0.82 mW less than gb1
      - `Release 2.1: power and area recovery of the 1.2 GHz grade`_
+   * - rr1
+     - 809b0bb
+     - ``nlss_diffusion_1200_eco``
+     - whole sign-off run with ``--release`` on ge4's layout, equal to rel10's: SIGNOFF PASS, 30 checks passed, record and die-area goal included
+     - +20.5
+     - 0
+     - +10.1 (shift +10.1)
+     - none
+     - 0
+     - as gs5
+     - release notes 2.1
+   * - rr2
+     - 809b0bb
+     - ``nlss_top_1200_eco``
+     - whole sign-off run with ``--release`` on ge4's layout, equal to rel10's, levels reading rr1: SIGNOFF PASS, 31 checks passed, record and die-area goal included
+     - +28.2
+     - 0
+     - +9.2 (shift +9.2)
+     - none
+     - 0
+     - as gs6
+     - release notes 2.1
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
