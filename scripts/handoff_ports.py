@@ -84,6 +84,13 @@ def main():
                  if row_side == side and (start == port or end == port)
                  and (start == view_start or (view_start.startswith("view/") and "/" in start))]
         if not found:
+            # sign-off lists one path an end, its worst, so an input's path is missing where every end that it
+            # reaches has a worse one from elsewhere; any other gap is a fault
+            reaches = any(row_side == side and start == port for row_side, role, slack, end, start in slacks)
+            if view_start == port and not reaches and (port, side) in delays:
+                print(f"{port:20} {'input ' + check:14} {'':>12} {view_slack:10.1f} {'':>16}  not compared: no end's "
+                      f"worst {check} path in sign-off starts at {port}")
+                continue
             faults.append(f"no sign-off {check} slack at {port} on a path from {view_start}")
             continue
         slack, start, end = min(found)
