@@ -775,6 +775,28 @@ files made the run.
      - 0
      - as gs6
      - release notes 2.1
+   * - rel10
+     - 473bba8
+     - all eight
+     - ``make signoff`` from a clean checkout, 172 minutes: 33 steps passed, release 1.0's three ``scan_en`` steps OPEN; release 2.1's release-bar runs failed on the record alone (and the top's levels on the partition's verdict), whose rows were committed after 473bba8, and the grade hand-off failed in its own port comparison, so its bad inputs did not run
+     - as gs3, gs4, gs5, gs6, rel5
+     - 0
+     - as gs3, gs4, gs5, gs6, rel5
+     - none
+     - 0
+     - DEFs of releases 1.0 to 2.0 equal to the working build's, 2.0's to gv2's; release 2.1's equal to ge4's
+     - README
+   * - rh1
+     - d0d513f
+     - ``nlss_diffusion_1200``, ``nlss_top_1200``, ``nlss_diffusion_1200_eco``, ``nlss_top_1200_eco``
+     - ``make GRADE=1200 handoff`` and ``reports-bad`` on rel10's databases: every read-back passed, release 2.1's top view within 3.9 ps of its sign-off at 5 port figures; the reports of both releases written and their bad inputs failed, 867 seconds
+     - as rel10
+     - 0
+     - as rel10
+     - none
+     - 0
+     - release 2.1: drop 2.575% at 1.25 x, full load 166.89 mW, bypassed 77.15 mW, idle 3.03 mW
+     - release notes 2.1
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
