@@ -685,4 +685,5 @@ the 1.2 GHz grade".
        a shared script changes the layouts of releases 1.0 to 2.0.
      - The recovery lives in stages of its own; no script of releases 1.0
        to 2.0 changed, and the corrected setting is stated for new layouts.
-     - rel10: DEF checksums of releases 1.0 to 2.0 equal to rel9's
+     - rel10: DEF checksums of releases 1.0 to 2.0 equal to rel9's; rel11 at
+       c337fa8, from a clean checkout: equal to rel10's

@@ -13,10 +13,10 @@ Releases 1.0 to 2.0 stay as released and rebuild with their figures.
 
 The figures below come from the whole sign-off runs gs5 and gs6 and the own
 checks of run go3 on the layouts of run ge4, from runs rr1 and rr2 with
-sign-off's release bars, and from run rel10, ``make signoff`` from a clean
-checkout at commit 473bba8, which rebuilt every release with the same
-layouts, as each row names. The run record "Release 2.1: power and area recovery
-of the 1.2 GHz grade" gives each run.
+sign-off's release bars, and from runs rel10 and rel11, ``make signoff``
+from a clean checkout at commits 473bba8 and c337fa8, which rebuilt every
+release with the same layouts, as each row names. The run record "Release
+2.1: power and area recovery of the 1.2 GHz grade" gives each run.
 
 Sign-off
 --------
@@ -29,10 +29,11 @@ Sign-off
      - run
    * - ``nlss_diffusion_1200_eco`` with the release bars
      - SIGNOFF PASS, 30 checks passed
-     - rr1
+     - rr1, rel11
    * - ``nlss_top_1200_eco`` with the release bars
-     - SIGNOFF PASS, 31 checks passed, levels reading rr1
-     - rr2
+     - SIGNOFF PASS, 31 checks passed, levels reading the partition's run
+       of the same make call
+     - rr2, rel11
    * - ``nlss_diffusion_1200_eco``, recording the run table
      - SIGNOFF PASS, 29 checks passed
      - gs5
@@ -42,18 +43,30 @@ Sign-off
 
 The release bars include the locked die-area goals, 13,064.7 um2 and
 79,599.6 um2, release 1.0's outlines, and the frozen items and goals of each
-configuration, all unchanged or met. Run rel10, ``make signoff`` from a clean checkout at
-commit 473bba8, took 172 minutes and rebuilt every release: releases 1.0 to
-2.0 with their DEF checksums and release 2.1 with ge4's (partition
-e0128f170dda, top e151f37ba9fa). Its runs of release 2.1's levels with the
-release bars passed every check but the record, whose rows gs5 and gs6 were
-committed after 473bba8 (at 809b0bb), and, at the top, the check of levels,
-which read the partition's run as failed. Runs rr1 and rr2 then gave the
-release bars with the committed records on layouts equal to rel10's (equal
-DEFs, streams equal by comparison, equal views). rel10's grade hand-off
-failed in its own port comparison (section "Hand-off"), which commit d0d513f
-mends; every other step passed, and release 1.0's three ``scan_en`` steps
-read OPEN as listed (``runs/excerpts/make_signoff_rel10.txt``).
+configuration, all unchanged or met. Run rel10, ``make signoff`` from a
+clean checkout at commit 473bba8, took 172 minutes and rebuilt every
+release: releases 1.0 to 2.0 with their DEF checksums and release 2.1 with
+ge4's (partition e0128f170dda, top e151f37ba9fa). Its runs of release 2.1's
+levels with the release bars passed every check but the record, whose rows
+gs5 and gs6 were committed after 473bba8 (at 809b0bb), and, at the top, the
+check of levels, which read the partition's run as failed. Runs rr1 and rr2
+then gave the release bars with the committed records on layouts equal to
+rel10's (equal DEFs, streams equal by comparison, equal views). rel10's
+grade hand-off failed in its own port comparison (section "Hand-off"),
+which commit d0d513f mends (``runs/excerpts/make_signoff_rel10.txt``).
+
+Run rel11, ``make signoff`` from a clean checkout at commit c337fa8, after
+d0d513f with documents changed only, took 140 minutes with an empty home
+folder and every tool at 4 threads (the power runs at 1 thread, three at a
+time). It rebuilt every release with the same DEF checksums as rel10, and
+37 steps passed: among them release 2.1's two runs with the release bars
+(SIGNOFF PASS with 30 and 31 checks, frozen items, goals and record
+included, setup +20.5 and +28.2 ps, hold +10.1 and +9.2 ps), release 2.1's
+own checks (flat setup +20.43 ps and hold +9.18 ps, skew 27.3 ps, combined
+drop 2.58% at 1.25 times the load, idle 2.53%, bypassed 46.2%), and the
+grade's hand-off and reports with their bad inputs. Release 1.0's three
+``scan_en`` steps read OPEN on their pending rows, as listed; no step
+failed (``runs/excerpts/make_signoff_rel11.txt``).
 
 Recovery
 --------
@@ -221,14 +234,16 @@ its worst, and in release 2.1's top every end that ``cand_ready`` reaches has
 a worse path from a register, so no path from that port stood in the list.
 The comparison now reads such a port as not compared and still fails on
 another level's sign-off at every port. Run rh1 (the grade's hand-off steps
-again on rel10's databases at d0d513f) passed every read-back of both
-releases; release 2.1's top view lay within 3.9 ps of its sign-off at the 5
-port figures that have a reference, the largest at the setup of
+again on rel10's databases at d0d513f) and run rel11's grade hand-off from
+a clean checkout passed every read-back of both releases; release 2.1's
+top view lay within 3.9 ps of its sign-off at the 5 port figures that have
+a reference, the largest at the setup of
 ``m_axis_tvalid``. Release 2.1's reports give a combined drop of 2.575% at
 1.25 times the heaviest load, ``u_diffusion2`` on VDD, and 2.861% of the slow
 corner's 0.63 V; full load 166.89 mW, two partitions bypassed 77.15 mW and
 idle 3.03 mW, each marked as an estimate, and the reports' bad inputs failed
-(``runs/excerpts/make_signoff_rel10.txt``).
+(``runs/excerpts/make_signoff_rel10.txt``,
+``runs/excerpts/make_signoff_rel11.txt``).
 
 Bench and verification
 ----------------------

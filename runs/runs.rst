@@ -797,6 +797,17 @@ files made the run.
      - 0
      - release 2.1: drop 2.575% at 1.25 x, full load 166.89 mW, bypassed 77.15 mW, idle 3.03 mW
      - release notes 2.1
+   * - rel11
+     - c337fa8
+     - all eight
+     - ``make signoff`` from a clean checkout with an empty home folder, every tool at 4 threads, 140 minutes: 37 steps passed, release 1.0's three ``scan_en`` steps OPEN on their pending rows, none failed; release 2.1's levels with the release bars SIGNOFF PASS (30 and 31 checks, frozen items, goals and record included), the grade's hand-off and reports with their bad inputs passed
+     - +20.5 (partition), +28.2 (top), +20.43 (flat), release 2.1
+     - 0
+     - +10.1 (partition), +9.2 (top), +9.18 (flat), release 2.1
+     - none
+     - 0
+     - DEFs of every release equal to rel10's; release 2.1: drop 2.575% at 1.25 x, full load 166.89 mW, idle 2.53%, bypassed 46.2%
+     - README, release notes 2.1
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst

@@ -25,14 +25,12 @@ outlines:
 Release 1.2's figures come from run rel5, `make signoff` from a clean
 checkout at commit 755f9a4. Release 2.1's come from the whole runs gs5 and
 gs6 with `--record` and the own checks go3 at commit 473bba8, and from run
-rel10, `make signoff` from a clean checkout at 473bba8 (172 minutes), which
-rebuilt every release with equal DEF checksums. Its release-bar runs of
-release 2.1 failed only on the run table's record, committed after 473bba8,
-so runs rr1 and rr2 passed the release bars on equal layouts with the
-committed records. Its grade hand-off failed in the project's own port
-comparison; commit d0d513f, the last that changes code, mends that check,
-and run rh1 repeated the grade's hand-off steps on rel10's databases. A
-whole `make signoff` at d0d513f has not been run.
+rel11, `make signoff` from a clean checkout at commit c337fa8 (140
+minutes), which rebuilt every release with the DEF checksums of the earlier
+runs and passed every step, release 2.1's levels with the release bars
+among them; only release 1.0's three listed `scan_en` steps read OPEN.
+Commit d0d513f is the last that changes code; the commits after it change
+documents and run records only.
 
 ## Targets and results
 
@@ -44,7 +42,7 @@ run with its commit and its record.
 |---|---|---|---|---|---|
 | partition sign-off | SIGNOFF PASS | PASS, 30 checks | rel5 | PASS, 29 checks | gs5 |
 | top sign-off | SIGNOFF PASS | PASS, 32 checks | rel5 | PASS, 30 checks | gs6 |
-| release bars | SIGNOFF PASS | PASS on both levels | rel12p, rel12t | PASS on both levels, die-area goals, frozen items and record included | rr1, rr2 |
+| release bars | SIGNOFF PASS | PASS on both levels | rel12p, rel12t | PASS on both levels, die-area goals, frozen items and record included | rr1, rr2, rel11 |
 | die area, partition and top | 13,065 and 79,600 um2 | 13,064.7 and 79,599.6 um2 | rel5 | 13,064.7 and 79,599.6 um2 | gs5, gs6 |
 | frozen against release 2.0 | ports, pins, pin order, outline, logic, clock trees | not applicable | | unchanged | gs5, gs6 |
 | partition timing | setup and hold | +32.0 ps, +9.7 ps | rel5 | +20.5 ps, +10.1 ps | gs5 |
@@ -95,13 +93,11 @@ margin was not set) and of the 41 ps fall of the top's clock arrival between
 gs2 and gs4 (a different tree on a different placement), both in the run
 record "Release 2.1: power and area recovery of the 1.2 GHz grade"; a
 detector pass queued over a register-port reset (design review, row S4),
-tested outside the locked bench by `make check-register-reset`.
+tested outside the locked bench by `make check-register-reset`; one whole
+`make signoff` from a clean checkout at c337fa8, after the last code commit
+(run rel11).
 
 Open:
-- One whole `make signoff` at the last code commit, d0d513f. Run rel10 at
-  473bba8 passed every step but the release-bar runs of release 2.1, which
-  lacked the record committed after it (rr1 and rr2 pass on equal layouts),
-  and the grade hand-off, whose own port comparison d0d513f mends (rh1).
 - Release 1.0's own `scan_en` items (`signoff/pending`), since its layouts
   stay as they are; releases 1.2, 2.0 and 2.1 have none.
 - Releases 1.0 to 2.0 keep the routed repair's setting that pads ends over
@@ -127,7 +123,7 @@ scan, threshold, four-state, clock-gating, latency and register-port reset
 checks, makes the ECOs of releases 1.1 and 1.2 and the recovery stages of
 release 2.1, and runs sign-off's early checks on each layout.
 
-The whole sign-off, outside the landing gate (172 minutes in run rel10):
+The whole sign-off, outside the landing gate (140 minutes in run rel11):
 
     make signoff
 
