@@ -111,8 +111,9 @@ Open:
 
 ## Use
 
-The landing gate, which `.ci/run` calls (36 steps, 28 minutes on a clean clone at commit dbd3d52 beside the whole
-sign-off runs; 17 minutes for the first 31 at 9371a0a on a quieter machine):
+The landing gate, which `.ci/run` calls (36 steps, 21 minutes on a clean
+clone at commit ba590d8 with an empty home folder and nothing else
+running):
 
     make ci
 
