@@ -925,6 +925,25 @@ check-flat-bad: $(flat_inputs) $(FLAT_FIXTURES)
 	@$(call expect_fail,$(call flat_run,timing,func,slow,bad_missing,SPEF_TOP=$(FLAT)/no_such.spef),$(FLAT)/bad_missing.log,flat timing func SS,missing input)
 	@$(call expect_fail,$(call flat_run,timing,func,slow,bad_unlinked,NETLISTS=$(firstword $(FLAT_NETLISTS))),$(FLAT)/bad_unlinked.log,flat timing func SS,unlinked)
 
+# the comparison with a pending row that make signoff makes where a flat run fails
+PENDING_FLAT = $(PYTHON) scripts/check_pending_flat.py --pending signoff/pending
+PENDING_CASES := tests/cases/pending
+.PHONY: check-pending-flat-bad
+
+# the pending row read back with logs in its form, and a register path, a setup miss, a crash and a missing
+# corner that must each fail
+check-pending-flat-bad:
+	@mkdir -p $(FLAT)
+	@$(PENDING_FLAT) --key flat_timing_shift --log SS=$(PENDING_CASES)/timing_shift_slow.txt \
+	  --log FF=$(PENDING_CASES)/timing_shift_fast.txt
+	@for bad in "SS=timing_shift_slow.txt FF=register_path_fast.txt" "SS=setup_slow.txt FF=timing_shift_fast.txt" \
+	  "SS=crash_slow.txt FF=timing_shift_fast.txt" "SS=timing_shift_slow.txt"; do \
+	  if $(PENDING_FLAT) --key flat_timing_shift $$(for log in $$bad; do echo "--log $${log%%=*}=$(PENDING_CASES)/$${log#*=}"; done) \
+	    > $(FLAT)/pending_bad.log 2>&1; then \
+	    echo "FAIL pending flat: a bad input ($$bad) was not caught"; exit 1; fi; \
+	  echo "bad input: $$(grep '^FAIL' $(FLAT)/pending_bad.log | head -1)"; \
+	done
+
 # static drop of the top and a partition together, scaled to 1.25 times the heaviest load: the top's drop at
 # each partition's supply pins adds to the partition's own worst, per rail, against 3%. The activity is the
 # workload's on the final netlists, from the power runs with CHECK_STAGE=final POWER=$(IR_POWER), which this

@@ -27,6 +27,9 @@ step() {
 step model_cases /usr/bin/python3 model/make_cases.py --check
 step level_range /usr/bin/python3 model/check_range.py
 
+# the pending row of a flat run that make signoff compares with the run's failures
+step pending_flat make check-pending-flat-bad
+
 # sign-off's function checks on the RTL, coverage among them
 step signoff_top_function signoff run signoff/nlss_top.toml --only ${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 step signoff_partition_function signoff run signoff/nlss_diffusion.toml --only ${PARTITION_FUNCTION_CHECKS:-lock,design,bench,coverage}

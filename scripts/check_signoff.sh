@@ -6,7 +6,6 @@ logs=build/signoff_all
 mkdir -p "$logs"
 rm -f "$logs"/*.result
 declare -A running=()
-declare -A open_key=()
 order=()
 
 # a step writes its log and a result line; steps that do not depend on each other run side by side, each
@@ -19,9 +18,9 @@ run_step() {
   local status=$?
   if [ $status -eq 0 ]; then
     echo "PASS $name ($(( $(date +%s) - start )) s)" > "$logs/$name.result"
-  elif [ $status -eq 3 ] || { [ -n "${open_key[$name]:-}" ] && grep -q "^${open_key[$name]} " signoff/pending 2>/dev/null; }; then
+  elif [ $status -eq 3 ]; then
     { echo "OPEN $name ($(( $(date +%s) - start )) s), every failed item on the pending list:"
-      grep -E '^(FAIL|ERROR) ' "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
+      grep -E '^(FAIL|ERROR|OPEN) ' "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
   else
     { echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $logs/$name.log:"
       tail -n 25 "$logs/$name.log" | sed 's/^/    /'; } > "$logs/$name.result"
@@ -65,6 +64,20 @@ whole_run() {
   echo "verdict $level: ${verdict:-none}"
   [ "$verdict" = PASS ] && return 0
   [ "$verdict" = OPEN ] && return 3
+  return 1
+}
+
+# flat timing of one mode at both corners, OPEN where it fails only as its pending row gives, each corner's
+# figures and paths compared with the row
+flat_pending() {
+  local mode=$1
+  local key=flat_timing_$mode
+  rm -f "build/flat/timing_${mode}_slow.log" "build/flat/timing_${mode}_fast.log"
+  make -k "check-flat-timing-$mode-slow" "check-flat-timing-$mode-fast"
+  local status=$?
+  grep -q "^$key " signoff/pending || return $status
+  /usr/bin/python3 scripts/check_pending_flat.py --pending signoff/pending --key "$key" \
+    --log "SS=build/flat/timing_${mode}_slow.log" --log "FF=build/flat/timing_${mode}_fast.log" && return 3
   return 1
 }
 
@@ -132,8 +145,7 @@ start_step signoff_eco after eco_layout whole_run nlss_top_eco signoff-nlss_top_
 # flat timing and skew of each top with the partition, from the whole runs' netlists and wires
 wait_for signoff_top
 start_step flat make check-flat-timing-func-slow check-flat-timing-func-fast check-flat-skew check-flat-bad
-open_key[flat_shift]=flat_timing_shift
-start_step flat_shift make check-flat-timing-shift-slow check-flat-timing-shift-fast
+start_step flat_shift flat_pending shift
 
 # the grade's tops after the releases' tops, since three at once would not fit the machine's memory, release 2.0's
 # in the place of release 1.0's and release 2.1's in the place of release 1.2's, then their flat timing in both

@@ -151,16 +151,23 @@ if {$check eq "timing"} {
     set total 0.0
     set count 0
     set by_place {}
+    set failing {}
     foreach path $paths {
       set slack [get_property $path slack]
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr count
-      }
       set start [get_full_name [get_property $path startpoint]]
       set end [get_full_name [get_property $path endpoint]]
       set place [where $start $end]
       regsub -all {u_diffusion[0-9]+} $place partition place
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr count
+        set group [list $place [expr {[level $start] eq "port" ? $start : "register"}] [lindex [split $end /] end]]
+        if {[dict exists $failing $group]} {
+          dict incr failing $group
+        } else {
+          dict set failing $group 1
+        }
+      }
       if {![dict exists $by_place $place]} {
         dict set by_place $place [list $slack $start $end]
       }
@@ -178,6 +185,11 @@ if {$check eq "timing"} {
     foreach place [lsort [dict keys $by_place]] {
       lassign [dict get $by_place $place] worst_slack start end
       puts [format "  %+9.2f  %-22s %s, %s" $worst_slack $place $start $end]
+    }
+    # failing endpoints by place, start port and end pin, which make signoff compares with a pending row
+    foreach group [lsort [dict keys $failing]] {
+      lassign $group place start pin
+      puts "  failing $kind: [dict get $failing $group] endpoints, place $place, start $start, end pin $pin"
     }
     report_checks -path_delay $side -to [get_property [lindex $paths 0] endpoint] -format full_clock_expanded \
       -fields {slew cap fanout} -digits 2
