@@ -631,7 +631,7 @@ $(POWER)/%/activity.txt: $(POWER)/plain/Vnlss_tb $(POWER)/traced/Vnlss_tb $(call
 	  TRACED_RUN="$(call netlist_sim,nlss_tb,$(POWER)/traced,$(power_plusargs))" \
 	  scripts/power_window.sh $(POWER_WINDOW_$*) TOP/nlss_tb/dut $(@D) > $(@D)/window.log 2>&1,activity_$*,$(POWER_TIMES)) ) \
 	  || { grep '^FAIL' $(@D)/window.log || echo "FAIL power $*: see $(@D)/window.log"; exit 1; }
-$(POWER)/bypass/activity.txt: $(call hash,$(addprefix tests/cases/$(POWER_CASE_bypass)/,count.hex passes.hex input.hex output.hex))
+$(POWER)/bypass/activity.txt: $(call hash,$(addprefix tests/cases/$(POWER_CASE_bypass)/,count.hex passes.hex input.hex output.hex cand.hex))
 $(POWER)/%/power.txt: $(POWER)/%/activity.txt $(POWER_WIRES) $(call hash,scripts/power_report.tcl $(SDC_DIR)/nlss_top.func.sdc)
 	@( $(call timed,LIBS="$(POWER_LIBS)" NETLISTS="$(POWER_INPUTS)/nlss_top.v $(POWER_INPUTS)/nlss_diffusion.v" TOP=nlss_top \
 	  SDC=$(SDC_DIR)/nlss_top.func.sdc PARTITION=nlss_diffusion MACROS="$(MACROS_nlss_top)" \
