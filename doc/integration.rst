@@ -121,8 +121,10 @@ setup and 8 ps of hold uncertainty. Skew that the SoC leaves between the two
 pins is not budgeted. In run rel3 no path had less than 5.51 ps of hold
 slack at FF, timed flat over both levels, so a skew below 5 ps in either
 direction keeps every crossing met. A larger one needs the crossings timed
-with it. ``reg_clk`` must not stop while ``clk`` runs with the register
-port in use.
+with it. ``reg_clk`` must not stop while ``clk`` runs, because the register
+port compares the core's pass and error counts modulo 4 with its last-seen
+copies, so a multiple of four events of one kind between two ``reg_clk``
+edges sets no ``IRQ_STATUS`` bit.
 
 The table gives the insertion delay from each clock pin to the mean arrival
 at the block's registers. Port budgets count from that mean, so the SoC

@@ -197,6 +197,14 @@ write to a read-only register is ignored with OKAY. A read of an unmapped
 address returns 0 with SLVERR, and a write to one is ignored with SLVERR.
 The counts wrap.
 
+The port serves one transaction at a time. It answers a ``DESC3`` write, or
+a ``K_CAM<n>`` write with ``wstrb[0]``, only once the core has taken the
+push or the pending bin, or a core reset has lost it. The core takes it one
+``reg_clk`` cycle before ``bvalid`` rises, and without a core reset
+``bvalid`` rises three ``reg_clk`` cycles after the write is accepted,
+against one cycle for every other write. A push or a bin is therefore in
+the core before any later request is served.
+
 .. list-table::
    :header-rows: 1
 
@@ -238,7 +246,9 @@ The counts wrap.
      - [0] size or camera rejected, [1] frame start without
        ``u_diffusion0`` recomputing, [2] push into a full queue, [31:16]
        descriptors rejected or dropped since the core reset, modulo 65536.
-       Bits 2:0 are sticky and clear when ``IRQ_STATUS[1]`` is cleared.
+       A descriptor that breaks both rules sets bits 0 and 1 and counts
+       once. Bits 2:0 are sticky and clear when ``IRQ_STATUS[1]`` is
+       cleared.
    * - 0x020 to 0x02C
      - ``DESC0`` to ``DESC3``
      - RW
@@ -267,7 +277,12 @@ The counts wrap.
      - [5:0] pending k bin (a write sets it), [13:8] active k bin (read
        only)
 
-``irq`` is high while ``IRQ_STATUS & CONTROL[1:0]`` is not zero.
+Bits outside the listed fields read 0 and ignore writes. ``DESC0`` to
+``DESC3`` keep all 32 bits and read them back.
+
+``irq`` follows ``IRQ_STATUS & CONTROL[1:0]`` one ``reg_clk`` cycle later.
+It rises one cycle after that value becomes non-zero and falls one cycle
+after it returns to zero.
 
 Outcomes where requests meet
 ----------------------------
@@ -283,15 +298,18 @@ Outcomes where requests meet
    * - write to ``DESC3`` with 16 descriptors queued, counting pushes not
        yet seen by the core
      - the descriptor is dropped, BRESP is SLVERR, ``ERROR_INFO[2]`` and
-       ``IRQ_STATUS[1]`` are set
+       ``IRQ_STATUS[1]`` are set, and ``DESC3`` takes the written data
    * - write while the core is in reset
      - not accepted from the third rising edge of ``reg_clk`` after
        ``rst_n`` is asserted until the core leaves reset, since ``awready``
        and ``wready`` are low; a write accepted before that edge is served
    * - ``DESC3`` write, or ``K_CAM<n>`` write with ``wstrb[0]``, accepted
-       before a core reset ends, with ``rst_n`` asserted more than one
-       ``reg_clk`` cycle before its ``bvalid`` rises
-     - SLVERR, and the write has no effect
+       before a core reset ends
+     - with ``rst_n`` asserted more than one ``reg_clk`` cycle before
+       ``bvalid`` rises, SLVERR, and the push or the pending k is lost. With
+       ``rst_n`` asserted within one cycle before it, OKAY (SLVERR for a
+       push into a full queue), and the reset clears the push or the
+       pending k. ``DESC3`` takes the written data in both cases
    * - read while the core is in reset
      - served; when ``rst_n`` is asserted more than one ``reg_clk`` cycle
        before ``rvalid`` rises, ``STATUS[16]`` reads 1 and core values read
@@ -334,9 +352,13 @@ Outcomes where requests meet
        at 0 unless software writes them again before the pass is loaded
    * - write to ``K_CAM<n>`` during a frame-start pass of camera n
      - the pending k keeps whichever comes last, the write or the
-       histogram's result; the result is written 67 cycles after the pass's
+       histogram's result. The result is written 67 cycles after the pass's
        last squared-gradient sample, before the pass ends, and wins when
-       both fall in one cycle
+       both fall in one cycle. At the ports, a write whose ``bvalid`` rises
+       before the pass's last ``s_axis`` beat is overwritten by the result,
+       one whose ``bvalid`` rises at a later ``reg_clk`` edge than the one
+       that sets ``IRQ_STATUS[0]`` for the pass keeps its value, and either
+       can happen in between
    * - write to ``IRQ_STATUS`` in the cycle an event arrives
      - the event is kept; after an error event ``ERROR_INFO[2:0]`` holds
        the new event's bit only

@@ -60,8 +60,8 @@ does not check this rule, so software orders the steps of every FED cycle to
 keep it. The four-step cycle for a stability limit of 0.25 in the order 0.167,
 1.069, 0.129, 0.303 peaks at a product of 2.54 (a level of 7,236) and stays
 inside the range. The same steps in descending order reach 24,051 and
-saturate. Four equal steps may be at most 0.29, and a single step at most
-0.5. Results outside the range saturate.
+saturate. Four equal steps may be at most 0.2895 (1185 in the step format),
+and a single step at most 0.5. Results outside the range saturate.
 
 Pass descriptors
 ----------------
@@ -121,6 +121,9 @@ event when any of these holds:
 - frame start is set, and ``u_diffusion0`` is bypassed or its recompute bit
   is clear
 
+The DMA must not stream a frame for a rejected descriptor, because the
+router holds that frame's first beat for the next pass that is loaded.
+
 A frame of about eight pass equivalents (for example six passes at 512x384
 and eight at 256x192) is a list of descriptors whose first entry has the
 frame-start bit set.
@@ -129,7 +132,10 @@ A pass starts when the sequencer has loaded its descriptor into the units.
 It ends when the last output beat has left on ``m_axis``, and, with the
 detector enabled, when the pass's marker word has entered the candidate FIFO,
 and, on a frame-start pass, when the histogram has resolved k. The sequencer
-then raises the done event and loads the next descriptor.
+then raises the done event and loads the next descriptor. ``PASS_COUNT``
+counts the pass and ``IRQ_STATUS[0]`` is set at the first or second rising
+edge of ``reg_clk`` after the pass ends, at most 1.5 ``reg_clk`` cycles
+later.
 
 Between passes, and after a core reset, the router accepts and drops input
 beats until one arrives with ``tuser`` set, so ``s_axis_tready`` is high
@@ -405,11 +411,14 @@ reset term clock only registers without a reset.
      - what it does alone
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - clears the descriptor queue and aborts the running pass, clears the
-       histogram, k, the pass and error counts and every crossing end, and
-       holds the register port's write readies low until the core leaves
-       reset. Reads are served. Afterwards the router drops ``s_axis``
-       beats until one arrives with ``tuser`` set.
+     - clears the descriptor queue and aborts the running pass, discards the
+       candidate FIFO (candidates of earlier passes included) and the beat
+       held for ``m_axis``, clears the histogram, k, the pass and error
+       counts and every crossing end, and holds the register port's write
+       readies low until the core leaves reset. A waiting write is accepted
+       at the fifth rising edge of ``reg_clk`` after ``rst_n`` is released.
+       Reads are served. Afterwards the router drops ``s_axis`` beats until
+       one arrives with ``tuser`` set.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - clears the AXI4-Lite interface and the registers of the register
@@ -418,7 +427,12 @@ reset term clock only registers without a reset.
        pass taken after the reset, queued passes included (new in 1.1). Every clock
        gate of the register port is held open while it is asserted. The
        running pass, the queued descriptors and the values kept in the core
-       (k, counts) go on.
+       (k, counts) go on. A pass end or reject that the core counts while
+       the register port is in reset, up to the third rising edge of
+       ``reg_clk`` after ``reg_rst_n`` is released, shows in ``PASS_COUNT``
+       and ``ERROR_INFO[31:16]`` but never sets a bit of ``IRQ_STATUS`` or
+       ``ERROR_INFO[2:0]``, also after the reset, because the register
+       port's last-seen copies follow the counts during the reset.
 
 A port never accepts or offers a transfer while the logic behind it is in
 reset. Each ready and valid output is cut after its boundary flop by the
@@ -430,7 +444,9 @@ from the synchronized core reset, while the core is in reset. A write that
 the register port accepted before a core reset alone gets its response, with
 SLVERR where its effect in the core was lost (a descriptor push or a
 ``K_CAM`` write). A transaction accepted before a register-port reset gets
-no response.
+no response. A ``DESC3`` write, or a ``K_CAM`` write with ``wstrb[0]``,
+accepted before it still pushes the descriptor or sets the pending k, and
+one not yet accepted has no effect (``STATUS`` shows a push).
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1. Each partition has
 four chains. The top's chain i runs from ``scan_in[i]`` through a share of
