@@ -338,7 +338,9 @@ bumps. The analysis ran at the typical corner against 0.7 V, with ideal
 supplies at the feed points. The heaviest load is the workload's first pass,
 257.1 mW by the combined check at the measured load and 321.4 mW at 1.25
 times it (run rel3). It rests on the macros' power as the specification
-states it, so it is an estimate.
+states it, so it is an estimate. In release 1.2 a pass with ``u_diffusion1``
+and ``u_diffusion2`` bypassed and every other unit running, the detector
+included, draws 90.18 mW, 57.8% of the full load of 155.92 mW (run rel13).
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +656,9 @@ below 7 ps in either direction. Setup is +28.68 ps at SS flat.
 The supply and bumps are release 1.2's (section "Power"). The heaviest load
 at 1.2 GHz, the workload's first pass, is 275.4 mW by the combined check at
 the measured load and 344.3 mW at 1.25 times it (go2); full-load power from
-the bench's own activity is 167.70 mW, idle 2.67% of the full load's cell
-power and two partitions bypassed 46.3% of the full load (go2). These rest on
+the bench's own activity is 167.70 mW and idle 2.67% of the full load's
+cell power (go2). A pass with two partitions bypassed and the detector
+running draws 57.8% of the full load (96.99 mW, run rel13). These rest on
 the macros' power as the specification states it for the grade, so they are
 estimates. The grade's shares of the drop are 2.0% for the top's grid and
 0.4% for the partition's, and each level meets its own: 1.867% and 0.237% in
@@ -747,7 +750,9 @@ the figures below.
 The flat hold of +9.18 ps at FF bounds the skew that the SoC may leave
 between the ``clk`` and ``reg_clk`` pins, as in release 2.0; paths between the
 two clocks keep at least that much. Power and drop are in the release notes
-2.1, section "Figures", each marked as an estimate as for release 2.0.
+2.1, section "Figures", each marked as an estimate as for release 2.0. A
+pass with ``u_diffusion1`` and ``u_diffusion2`` bypassed and the detector
+running draws 96.49 mW, 57.8% of the full load of 166.89 mW (run rel13).
 
 The hand-off views of release 2.1 are in ``build/g1200/handoff`` beside
 release 2.0's, made by ``make GRADE=1200 handoff``, in the folders

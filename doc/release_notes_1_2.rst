@@ -148,10 +148,14 @@ OCV, in the functional mode unless the row names the shift mode.
      - 3.01%
      - 3.01%
      - rel4, rel5
-   * - two partitions bypassed, share of full load
+   * - two partitions and the detector idle, share of full load
      - 46.4% (72.30 mW)
      - 46.4% (72.30 mW)
      - rel4, rel5
+   * - two partitions bypassed, detector running, share of full load
+     - not measured
+     - 57.8% (90.18 mW)
+     - rel13
    * - combined static drop at 1.25 times the heaviest load
      - 2.42%
      - 2.42%, ``u_diffusion2`` on VDD
@@ -164,6 +168,13 @@ OCV, in the functional mode unless the row names the shift mode.
      - top 8 of 2,567 to 2,572 flops, partition 4 of 1,004 to 1,005
      - the same
      - rel4, rel5
+
+The bypass target covers a pass with two partitions bypassed and the
+detector running, as on a level's final pass. Its run in rel13 (``make
+signoff`` at commit 433360a) leaves ``u_diffusion1`` and ``u_diffusion2``
+idle, with 17 of the 30 macros enabled, and gives 57.8% of the full load,
+3.37 mW inside the limit. The rows of rel4 and rel5 had the detector idle as
+well.
 
 Flat shift hold at FF is +2.55 ps, the smallest margin of release 1.2, from
 ``scan_en`` into the scan select of ``u_regs.w_data[11]`` of the top, which

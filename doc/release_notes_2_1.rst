@@ -63,10 +63,20 @@ time). It rebuilt every release with the same DEF checksums as rel10, and
 (SIGNOFF PASS with 30 and 31 checks, frozen items, goals and record
 included, setup +20.5 and +28.2 ps, hold +10.1 and +9.2 ps), release 2.1's
 own checks (flat setup +20.43 ps and hold +9.18 ps, skew 27.3 ps, combined
-drop 2.58% at 1.25 times the load, idle 2.53%, bypassed 46.2%), and the
+drop 2.58% at 1.25 times the load, idle 2.53%, bypassed 46.2% with the
+detector idle as well), and the
 grade's hand-off and reports with their bad inputs. Release 1.0's three
 ``scan_en`` steps read OPEN on their pending rows, as listed; no step
 failed (``runs/excerpts/make_signoff_rel11.txt``).
+
+Run rel13, ``make signoff`` from a clean checkout at commit 433360a, whose
+bypass run keeps the detector running, took 155 minutes the same way. It
+rebuilt every release with the same DEF checksums as rel11, and 37 steps
+passed with the same sign-off verdicts and figures. Two partitions bypassed
+draw 57.8% of the full load in release 2.1 (96.49 mW of 166.89 mW, 3.64 mW
+inside the limit). Release 1.0's flat shift timing ran at both corners and
+read OPEN with each corner's failures equal to its pending row's
+(``runs/excerpts/make_signoff_rel13.txt``).
 
 Recovery
 --------
@@ -156,10 +166,10 @@ states it, so it is an estimate.
      - 1.640 mW, 2.67%
      - 1.529 mW, 2.53%
      - go2, go3
-   * - two partitions bypassed, cells of it
-     - 77.57 mW (46.3%), 30.24 mW
-     - 77.14 mW (46.2%), 29.81 mW
-     - go2, go3
+   * - two partitions bypassed, detector running, cells of it
+     - 96.99 mW (57.8%), 34.90 mW
+     - 96.49 mW (57.8%), 34.40 mW
+     - rel13
    * - static drop, partition and top
      - 0.237% and 1.867%
      - 0.237% and 1.865%
@@ -171,7 +181,9 @@ states it, so it is an estimate.
 
 Release 2.1 recovers 1,140 cells (241 in each of the four partitions and 176
 in the top), 66.5 um2 of cell area, 0.82 mW of cell power at full load
-(1.3%), 0.11 mW idle (6.8%) and 0.43 mW with two partitions bypassed (1.4%).
+(1.3%), 0.11 mW idle (6.8%) and 0.50 mW with two partitions bypassed (1.4%).
+The bypass run leaves ``u_diffusion1`` and ``u_diffusion2`` idle and runs
+the detector, with 17 of the 30 macros enabled (run rel13).
 The breakdown by class is in the run record (gb2 against gb1).
 
 What limits further recovery:
@@ -240,10 +252,12 @@ top view lay within 3.9 ps of its sign-off at the 5 port figures that have
 a reference, the largest at the setup of
 ``m_axis_tvalid``. Release 2.1's reports give a combined drop of 2.575% at
 1.25 times the heaviest load, ``u_diffusion2`` on VDD, and 2.861% of the slow
-corner's 0.63 V; full load 166.89 mW, two partitions bypassed 77.15 mW and
-idle 3.03 mW, each marked as an estimate, and the reports' bad inputs failed
+corner's 0.63 V; full load 166.89 mW, two partitions bypassed with the
+detector running 96.49 mW (run rel13) and idle 3.03 mW, each marked as an
+estimate, and the reports' bad inputs failed
 (``runs/excerpts/make_signoff_rel10.txt``,
-``runs/excerpts/make_signoff_rel11.txt``).
+``runs/excerpts/make_signoff_rel11.txt``,
+``runs/excerpts/make_signoff_rel13.txt``).
 
 Bench and verification
 ----------------------

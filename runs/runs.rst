@@ -808,6 +808,17 @@ files made the run.
      - 0
      - DEFs of every release equal to rel10's; release 2.1: drop 2.575% at 1.25 x, full load 166.89 mW, idle 2.53%, bypassed 46.2%
      - README, release notes 2.1
+   * - rel13
+     - 433360a
+     - all eight
+     - ``make signoff`` from a clean checkout with an empty home folder, every tool at 4 threads, 155 minutes: 37 steps passed, release 1.0's three ``scan_en`` steps OPEN on their pending rows (flat shift at both corners, each corner's failures equal to the row's), none failed; the bypass runs with the detector running
+     - as rel11
+     - 0
+     - as rel11
+     - none
+     - 0
+     - DEFs of every release equal to rel11's; bypassed with the detector running 57.8% in every release (1.2: 90.18 mW, 2.1: 96.49 mW)
+     - README, release notes 1.2 and 2.1, integration notes, run record "Bypass power with the detector running"
 
 .. include:: nlss_diffusion_first_placement.rst
 .. include:: nlss_top_turned_sram.rst
@@ -827,3 +838,4 @@ files made the run.
 .. include:: grade_1200_closure.rst
 .. include:: grade_1200_power_breakdown.rst
 .. include:: grade_1200_recovery.rst
+.. include:: bypass_detector_power.rst

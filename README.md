@@ -24,12 +24,13 @@ outlines:
 
 Release 1.2's figures come from run rel5, `make signoff` from a clean
 checkout at commit 755f9a4. Release 2.1's come from the whole runs gs5 and
-gs6 with `--record` and the own checks go3 at commit 473bba8, and from run
-rel11, `make signoff` from a clean checkout at commit c337fa8 (140
-minutes), which rebuilt every release with the DEF checksums of the earlier
-runs and passed every step, release 2.1's levels with the release bars
-among them; only release 1.0's three listed `scan_en` steps read OPEN.
-Commit d0d513f is the last that changes code; the commits after it change
+gs6 with `--record` and the own checks go3 at commit 473bba8. The bypass
+power of both comes from run rel13, `make signoff` from a clean checkout at
+commit 433360a (155 minutes), which rebuilt every release with the DEF
+checksums of the earlier runs. Every step passed, release 2.1's levels
+with the release bars among them, but release 1.0's three listed `scan_en`
+steps, which read OPEN with their failures equal to their pending rows. Commit
+433360a is the last that changes code, and the commits after it change
 documents and run records only.
 
 ## Targets and results
@@ -58,7 +59,7 @@ run with its commit and its record.
 | static drop, partition and top | 0.6% and 1.8%; 0.4% and 2.0% for the grade | 0.26%, 1.75% | rel5 | 0.237%, 1.865% | gs5, gs6 |
 | full-load power | estimate | 155.92 mW | rel5 | 166.89 mW | go3 |
 | idle power | 15% of full-load cell power | 3.01% | rel5 | 2.53% | go3 |
-| bypass power | 60% of full load | 46.4% | rel5 | 46.2% | go3 |
+| bypass power, detector running | 60% of full load | 57.8% | rel13 | 57.8% | rel13 |
 | gated flops | 95% | 100.0%, 98.2% | rel5 | 100.0%, 98.2% | go3 |
 | SLVT share | 35% | 12.0%, 5.3% | rel5 | 3.3%, 3.0% | go3 |
 | scan shift | every chain | 4 and 8 chains | rel5 | 4 and 8 chains | go3 |
@@ -77,7 +78,7 @@ Release 2.1 against release 2.0, from which it was recovered:
 | SLVT share | 11.0%, 10.6% | go2 | 3.3%, 3.0% | go3 |
 | cell power at full load | 61.34 mW | go2 | 60.52 mW (0.82 mW, 1.3% less) | go3 |
 | cell power idle | 1.640 mW | go2 | 1.529 mW (6.8% less) | go3 |
-| cell power, two partitions bypassed | 30.24 mW | go2 | 29.81 mW (1.4% less) | go3 |
+| cell power, two partitions bypassed | 34.90 mW | rel13 | 34.40 mW (1.4% less) | rel13 |
 | setup, partition, top and flat | +31.1, +73.9, +28.68 ps | gs3, gs4, go2 | +20.5, +28.2, +20.43 ps | gs5, gs6, go3 |
 | hold, partition, top and flat | +10.1, +7.9, +7.87 ps | gs3, gs4, go2 | +10.1, +9.2, +9.18 ps | gs5, gs6, go3 |
 | `clk` insertion at the top, SS | 310.5 ps | gs4 | 310.5 ps | gs6 |
@@ -93,9 +94,13 @@ margin was not set) and of the 41 ps fall of the top's clock arrival between
 gs2 and gs4 (a different tree on a different placement), both in the run
 record "Release 2.1: power and area recovery of the 1.2 GHz grade"; a
 detector pass queued over a register-port reset (design review, row S4),
-tested outside the locked bench by `make check-register-reset`; one whole
-`make signoff` from a clean checkout at c337fa8, after the last code commit
-(run rel11).
+tested outside the locked bench by `make check-register-reset`; the bypass
+power on a pass with the detector running and only `u_diffusion1` and
+`u_diffusion2` idle, 57.8% in every release (run record "Bypass power with
+the detector running"); `make signoff` reading a flat timing step OPEN only
+where each corner's failures equal its pending row's figures and paths; one
+whole `make signoff` from a clean checkout at 433360a, the last code commit
+(run rel13).
 
 Open:
 - Release 1.0's own `scan_en` items (`signoff/pending`), since its layouts
@@ -108,6 +113,10 @@ Open:
   wires, 9 ps between `clk` and `reg_clk`), not on a model of that gap.
 - The bench runs `clk` at 834 ps, its nearest 1 ps step to 833.3 ps, so the
   grade's power runs see a 0.08% slower clock.
+- No bench run puts a pass end or a reject inside a register-port reset, so
+  the specification's limit for such events (section "Clocks, resets and
+  modes", the third `reg_clk` edge after `reg_rst_n` is released) rests on
+  the RTL alone.
 
 ## Use
 
@@ -124,7 +133,7 @@ scan, threshold, four-state, clock-gating, latency and register-port reset
 checks, makes the ECOs of releases 1.1 and 1.2 and the recovery stages of
 release 2.1, and runs sign-off's early checks on each layout.
 
-The whole sign-off, outside the landing gate (140 minutes in run rel11):
+The whole sign-off, outside the landing gate (155 minutes in run rel13):
 
     make signoff
 
@@ -133,9 +142,11 @@ makes the ECOs of releases 1.1 and 1.2, lays out the grade and recovers it
 as release 2.1, runs the whole sign-off of every level (the grade's with the
 release bars), runs the own checks on every final layout, and writes the
 hand-off views and reports of releases 1.0, 1.2, 2.0 and 2.1. It passes
-only if every whole run ends in SIGNOFF PASS and every own check passes; a
-step whose failures all stand on the pending list reads OPEN, as release
-1.0's `scan_en` steps do.
+only if every whole run ends in SIGNOFF PASS and every own check passes. A
+whole run that sign-off reads OPEN reads OPEN here too, and release 1.0's
+flat shift timing runs at both corners and reads OPEN only where every
+failing path and figure of each corner is its pending row's; any other
+failure fails the step.
 
 Release 2.1 alone, from release 2.0's final layouts, with its own checks:
 
