@@ -120,8 +120,8 @@ Open:
 
 ## Use
 
-The landing gate, which `.ci/run` calls (36 steps, 21 minutes on a clean
-clone at commit ba590d8 with an empty home folder and nothing else
+The landing gate, which `.ci/run` calls (37 steps, 30 minutes on a clean
+clone at commit 7aa1bb9 with an empty home folder and nothing else
 running):
 
     make ci
@@ -131,7 +131,9 @@ the RTL of both source releases, places both levels of release 1.0 and the
 grade, proves the placed partitions equal to their RTL, runs the floorplan,
 scan, threshold, four-state, clock-gating, latency and register-port reset
 checks, makes the ECOs of releases 1.1 and 1.2 and the recovery stages of
-release 2.1, and runs sign-off's early checks on each layout.
+release 2.1, and runs sign-off's early checks on each layout. It also reads
+back the pending row that `make signoff` compares release 1.0's flat shift
+timing with, and fails that comparison on bad logs.
 
 The whole sign-off, outside the landing gate (155 minutes in run rel13):
 
